@@ -1,0 +1,277 @@
+Tulear-TCE specification
+========================
+
+Tulear-TCE is the memory-tag check and tweak engine of one memory controller.
+It holds every read and write in a pending table, checks the pointer tag
+against the line's granule tags in a four-way tag cache, and encrypts the line
+address, granule tags and realm under the realm's key to give the tweak that
+the cipher lanes use. The chip places four copies. The block is implemented
+flat in ASAP7 as the level ``tce`` at 690 ps. The ports, registers and the
+behaviour seen at them are specified in the interface document. This document
+specifies how the block is built.
+
+Units
+-----
+
+============  ============================================================================
+Module        Contents
+============  ============================================================================
+tce           ports, reset synchronizers, register clock mux, unit instances
+tce_cache     the lookup side: groups the six units below
+tce_ingress   request register, ID check, macro-cycle arbiter, ``n_req_ready``
+tce_pending   pending table (1R1W 64x64) and per-ID pending bits
+tce_tag_lookup address tags, tag data, valid and dirty bits, compare, pseudo-LRU,
+              tag-store merge and forwarding
+tce_tag_fill  four fill slots with line buffers, write-back buffer, victim read-out,
+              waiting lists and replay, retry list, flush for a base change
+tce_check     check lanes, verdict register, ``n_wv``, result array, write-queue push
+tce_mem_port  data-read queue, tag request queue, ``s_mreq`` arbiter, ``s_mwd``
+tce_tweak     write queue, read admission, key macros, round units, ``n_wt``
+tce_round_unit one AES round with its key step, iterated ceil(10/ROUND_UNITS) times
+tce_return    holding buffer, bank arbiter, release queue, output register, ``n_rd``
+tce_regs      register-port handshake, crossing to the core, register map, commits
+============  ============================================================================
+
+Wrappers stand between the logic and every macro or special cell.
+
+=================  ===============================  ====================================
+Wrapper            Contents                          Ports
+=================  ===============================  ====================================
+tce_sram_256x64    one fakeram_256x64               clk, ce, we, addr[7:0], wdata[63:0],
+                                                    rdata[63:0]
+tce_sram_64x28     one fakeram7_64x28               clk, ce, we, addr[5:0], wdata[27:0],
+                                                    rdata[27:0]
+tce_sram_64x256    one fakeram7_64x256              clk, ce, we, addr[5:0], wdata[255:0],
+                                                    rdata[255:0]
+tce_rf_64x64       one fakeregfile_64x64, 1R1W      clk, re, raddr[5:0], rdata[63:0], we,
+                                                    waddr[5:0], wdata[63:0]
+tce_clock_gate     ASAP7 ICG cell                   clk, enable, test_enable, gated_clk
+tce_clock_mux      test clock select                clk_func, clk_test, test_mode, clk_out
+tce_sync           two-flop synchronizer            clk, rst_n, d, q
+tce_reset_sync     reset synchronizer with bypass    clk, arst_n, test_mode, rst_n
+=================  ===============================  ====================================
+
+A macro's read data is valid only in the cycle after a read (``ce`` high,
+``we`` low), so the logic registers what it needs. A write overwrites the word.
+Read data after a write cycle, and a read and write of one address of the
+register file in one cycle, are undefined, and the logic never uses them.
+
+Every clock gate is enabled while its domain is in reset, and its
+``test_enable`` is ``scan_en``.
+
+Internal resets are synchronous and active low (``rst_n`` on every unit). The
+core units get the synchronized ``rst_n`` and the register-port half of
+``tce_regs`` gets the synchronized ``reg_rst_n``.
+
+Lookup pipeline
+---------------
+
+The ingress register is the single owner of the twelve cache macros. In each
+cycle it holds one operation: a new request, a replay, a fill write, a victim
+read-out, a tag-store write or nothing. The arbiter reserves a cycle for
+anything but a new request two edges ahead by registering ``n_req_ready`` low,
+so no new request is captured into that cycle and an accepted lookup never
+waits.
+
+======  ======================================================================
+Edge    Action of a lookup accepted at edge 0
+======  ======================================================================
+0       request captured in the ingress register; ID check against the pending
+        bits
+1       pending-table write at the ID; reads of the four address-tag macros at
+        set address[16:11] and of the four tag-data macros that address[8]
+        selects at word {address[16:11], address[10:9]}; a read pushed to the
+        data-read queue
+2       hit way from the four 23-bit compares of address[39:17] with the valid
+        bits; the 16-bit slot that address[7:6] selects registered beside each
+        tag-data macro; for a tag store the four whole words too; on a miss the
+        victim chosen and its valid bit cleared, the slot allocated or joined
+3       way select, check lanes and verdict registered; ``n_wv`` driven from
+        this register; a tag store writes its merged word; a write pushed to the
+        write queue; a read's result written to the result array
+4       a write hit's verdict sampled by the receiver
+======  ======================================================================
+
+The address-tag read and its 23-bit compare stay in one cycle.
+
+A tag store keeps the whole word of its hit way, merges its color into the
+slot and writes the word back at edge 3 in a cycle that the arbiter reserved,
+so a tag store costs one ingress cycle. The lookup one cycle behind it that
+reads the same word takes the merged word by forwarding. At its write the tag
+store checks the valid bit of its way again, and if the way was evicted since
+its read, it drops the write and takes the miss path.
+
+The valid and dirty bits of the 256 cache lines are flops. The address-tag
+macros hold only the 23-bit tags and are written only by fills.
+
+Misses and fills
+~~~~~~~~~~~~~~~~
+
+A miss joins the fill slot that already fetches its tag line, or allocates a
+free slot. The victim is chosen by tree pseudo-LRU among the ways of the set
+that have no fill in flight and are not the way of a tag store at its write.
+Its valid bit is cleared at edge 2. A dirty victim is read out in four cycles
+into the write-back buffer, and its write-back request is issued before the
+fetch of the new tag line. The fill writes the tag data first and the address
+tag last, sets the valid bit, and then replays the IDs that wait on the slot in
+acceptance order, ahead of new requests. ``n_req_ready`` stays low from the
+fill's first write until the last replay of that slot has entered the ingress
+register.
+
+A miss that can neither join nor allocate a slot, and every miss accepted after
+it while it waits, goes to the retry list in acceptance order. While the retry
+list holds an ID, ``n_req_ready`` is low. When a slot frees, the retry list is
+replayed, ahead of new requests.
+
+Replays read their request word from the pending table. The tweak admission
+has priority on the pending table's read port. A replay that loses the port in
+its reserved cycle leaves that ingress cycle empty and tries again.
+
+Write queue and back-pressure
+-----------------------------
+
+Eight entries hold writes between the verdict stage and the tweak admission. A
+write takes a reservation before its lookup starts, whether new or replayed,
+and a write that misses gives it back. ``n_req_ready`` is registered, and it is
+high only while the free entries cover every write that can be accepted before
+it falls. A replay of a write waits while no entry is free. The write queue
+therefore never overflows.
+
+``n_req_ready`` is low during a core reset and two cycles after it, in a cycle
+reserved for another operation, while a commit drains the block, while the
+retry list or a replay burst runs, and while the data-read queue or the write
+queue cannot take one more request.
+
+Tweak
+-----
+
+Admission alternates between the write queue and the reads that are ready
+(lookup done and both beats in the holding buffer) when both wait. Among ready
+reads it picks by round robin. A read is admitted only with a free slot in the
+release queue, so a stalled read return holds reads back at admission and never
+blocks writes. A read's address and realm come from the pending table, and its
+granule tags and verdict from the result array.
+
+The realm's key is read from the two key macros (low and high halves). The
+first AddRoundKey is applied at admission. ``ROUND_UNITS`` round units follow,
+each performing ceil(10/ROUND_UNITS) cycles of one round with its key step, and
+the unit that performs round 10 skips MixColumns there. Each unit holds the
+state of the round in progress and the round key of the next round, so the key
+step runs beside the round and not in front of it. A unit accepts a new line
+every ceil(10/ROUND_UNITS) cycles, and the pipeline never stalls. With five
+units the pipeline admits one line every two cycles.
+
+A write's tweak leaves on ``n_wt`` from a register. A read's tweak and verdict
+go to the release queue, in admission order. A line with verdict 2 gets an
+all-zero tweak.
+
+Return path
+-----------
+
+Each data beat from ``s_mrd`` (``s_mrd_id[6]`` low) is written into bank
+``s_mrd_beat`` of the holding buffer at entry ``s_mrd_id[5:0]``. Tag-line beats
+(``s_mrd_id[6]`` high) go to the fill slot. A return always wins its bank. The
+head of the release queue reads its beats from the bank that the return leaves
+free in that cycle, so the two beats leave in either order. A beat leaves from a
+256-bit output register that holds it while ``n_rd_ready`` is low. A read that
+lands while the register is still full is dropped and read again. The ID of a
+read is free after its second beat leaves, and so is its release slot.
+
+The release queue holds ceil(occupancy / 2) + 2 lines, where occupancy is the
+number of cycles from admission to the second beat leaving, which is 10 with one
+round a cycle.
+
+Register port
+-------------
+
+The register-port half of ``tce_regs`` captures an access into held registers
+and raises a request level that crosses to the core through a two-flop
+synchronizer. The core half latches the command on the request's rising edge,
+performs it and raises an acknowledge level, which crosses back. The register
+port then raises ``reg_ack``, waits for ``reg_req`` to fall, and drops its
+request level. The core drops its acknowledge when it sees the request fall.
+
+The core half also drives a busy level, high from latching a command until its
+acknowledge has fallen. After a register-port reset the register port raises no
+new request until the synchronized busy and acknowledge levels are both low, and
+it never acknowledges a command that was issued before the reset.
+
+Internal signals between the clusters
+-------------------------------------
+
+The top connects four clusters: ``tce_cache``, ``tce_tweak``, ``tce_return``
+and ``tce_regs``. A signal marked *reg* is a flop output. Widths are in bits.
+
+From ``tce_cache`` to ``tce_tweak``:
+
+=================  =====  ==================================================================
+Signal             Width  Meaning
+=================  =====  ==================================================================
+wq_push            1      a write enters the write queue (never when full)
+wq_id              6      its ID
+wq_line_addr       34     address[39:6]
+wq_tags            16     the four granule tags that its check used
+wq_realm           6      realm
+wq_verdict         2      verdict (0, 1 or 2)
+lookup_done        64     reg; read IDs whose lookup is done and that are not yet admitted
+res_rd_tags        16     granule tags of the read ``res_rd_id``, from flops, same cycle
+res_rd_verdict     2      verdict of the read ``res_rd_id``, same cycle
+pt_rd_data         64     pending-table word, valid in the cycle after ``pt_rd_req``
+=================  =====  ==================================================================
+
+From ``tce_tweak`` to ``tce_cache``:
+
+=================  =====  ==================================================================
+Signal             Width  Meaning
+=================  =====  ==================================================================
+wq_pop             1      a write leaves the write queue for the round units
+res_rd_id          6      ID whose result is read
+pt_rd_req          1      reg; pending-table read, has priority, always served
+pt_rd_id           6      reg; its ID
+rd_admit           1      a read is admitted; clears its ``lookup_done`` bit
+rd_admit_id        6      its ID
+wt_free            1      a write's ``n_wt`` transfer; its ID is free
+wt_free_id         6      its ID
+=================  =====  ==================================================================
+
+Between ``tce_tweak`` and ``tce_return``:
+
+=================  =====  ====  ==============================================================
+Signal             Width  Dir   Meaning
+=================  =====  ====  ==============================================================
+beats_in           64     r->t  reg; both beats of the read are in the holding buffer
+rel_push           1      t->r  a read's tweak enters the release queue
+rel_id             6      t->r  its ID
+rel_tweak          128    t->r  its tweak
+rel_verdict        2      t->r  its verdict
+rel_credit         1      r->t  a release slot is free again (second beat left)
+=================  =====  ====  ==============================================================
+
+From ``tce_return`` to ``tce_cache``: ``rd_free`` and ``rd_free_id`` [6], a
+read's second beat has left and its ID is free.
+
+Between ``tce_regs`` and the core clusters:
+
+=================  =====  ====================================================================
+Signal             Width  Meaning
+=================  =====  ====================================================================
+realm_enable       64     reg; REALM_EN and KEY_VALID, to ``tce_cache``
+carve_base         34     reg; carve-out base line address, to ``tce_cache``
+drain_req          1      reg; hold ``n_req_ready`` low for a commit, to ``tce_cache``
+idle               1      no ID pending, from ``tce_cache``
+flush_req          1      reg; write back every dirty line and invalidate, to ``tce_cache``
+flush_done         1      pulse; the flush has finished, every write-back has sent its data
+pending_count      7      number of pending IDs, from ``tce_cache``
+err_id_reuse       1      pulse, from ``tce_cache``
+err_bad_type       1      pulse, from ``tce_cache``
+key_we             1      pulse; write the key, to ``tce_tweak``
+key_wr_realm       6      its realm
+key_wr_data        128    the key
+=================  =====  ====================================================================
+
+``tce_cache`` also has the ``n_req``, ``n_wv``, ``s_mreq`` and ``s_mwd`` ports and
+reads ``s_mrd``. ``tce_tweak`` has the ``n_wt`` ports. ``tce_return`` has the
+``n_rd`` ports and reads ``s_mrd``. ``tce_regs`` has the register ports. Every
+cluster has ``clk``, ``rst_n`` and ``scan_en``. The release-queue depth
+``RELEASE_DEPTH`` (10) and ``ROUND_UNITS`` (5) are parameters of the top that it
+passes down.
