@@ -122,7 +122,8 @@ Verdict code  Name     Meaning
 A realm is enabled when its bit in ``REALM_EN`` is set and a key has been
 committed for it since the last core reset. In a disabled realm a read or write
 gets verdict 2 and an all-zero tweak, and a tag store gets verdict 2 and changes
-no tag. Reads in a disabled realm still return their data.
+no tag. Requests in a disabled realm do not look up the tag cache and never
+wait for a tag line. Reads in a disabled realm still return their data.
 
 Request IDs
 ~~~~~~~~~~~
@@ -225,15 +226,19 @@ The tweak pipeline admits one line every two cycles, reads and writes
 together. The block sustains that rate when, over the measured window,
 
 * at most two thirds of the lines are reads,
-* at most one line in eight misses in the tag cache, and at most half of the
+* at most one line in 64 misses in the tag cache, and at most half of the
   victims are dirty,
 * at most one request in sixteen is a tag store,
-* ``n_rd_ready``, ``s_mreq_ready`` and ``s_mwd_ready`` stay high, and
-* each read's two beats return within 150 cycles of its request.
+* ``n_rd_ready``, ``s_mreq_ready`` and ``s_mwd_ready`` stay high,
+* each read's two beats return within 150 cycles of its request, and
+* each tag line returns within 100 cycles of its fetch.
 
 ``s_mrd`` carries one beat a cycle. At one line every two cycles with two
 thirds reads, data takes two thirds of its cycles, and tag-line fills take
-2 beats for each miss.
+2 beats for each miss. The four fill slots limit the misses. A slot is held
+from the miss to the end of its replays, so with tag lines returning within
+100 cycles and one miss in 64 lines, on average fewer than one slot is busy
+and the retry list, which stops new requests, stays empty.
 
 Register port
 -------------
@@ -286,7 +291,8 @@ base in force.
 
 A write to ``REALM_EN_LO`` or ``REALM_EN_HI`` takes effect for every request
 accepted after its acknowledge. A request accepted before it may see either
-value.
+value. A request's realm is judged once, when it is accepted, and a request
+that waits for a tag line keeps that judgement.
 
 Resets
 ------
@@ -306,9 +312,10 @@ rst_n      8 cycles of clk         clears the core: pending IDs, the tag cache's
 reg_rst_n  4 cycles of reg_clk     clears the register-port side of the handshake
 =========  ======================  ====================================================
 
-While the core is in reset and for two cycles after its release,
-``n_req_ready``, ``n_rd_valid``, ``n_wv_valid``, ``n_wt_valid``, ``s_mreq_valid``
-and ``s_mwd_valid`` are low, and ``s_mrd`` beats are ignored. The core reset must
+From the second rising edge of ``clk`` after ``rst_n`` falls until two cycles
+after it rises, ``n_req_ready``, ``n_rd_valid``, ``n_wv_valid``, ``n_wt_valid``,
+``s_mreq_valid`` and ``s_mwd_valid`` are low, and ``s_mrd`` beats are ignored.
+Before that second edge after power-up they are undefined. The core reset must
 be applied together with the resets of the interconnect and memory-controller
 ports that face the block, so that no return from before the reset arrives after
 it. The memories keep their contents, but every tag-line fill, write-back and

@@ -97,9 +97,15 @@ The address-tag read and its 23-bit compare stay in one cycle.
 A tag store keeps the whole word of its hit way, merges its color into the
 slot and writes the word back at edge 3 in a cycle that the arbiter reserved,
 so a tag store costs one ingress cycle. The lookup one cycle behind it that
-reads the same word takes the merged word by forwarding. At its write the tag
-store checks the valid bit of its way again, and if the way was evicted since
-its read, it drops the write and takes the miss path.
+reads the same word takes the merged word by forwarding. A tag store's way
+cannot be evicted between its compare and its write: an eviction registered
+before its compare reaches the compare through the bypass of the valid bits,
+so the store misses, and a later miss never picks the way of a tag store at
+its write. An assertion holds the way valid at every tag-store write.
+
+The pseudo-LRU state and the valid and dirty bits are written one edge after
+the compare that changes them, to keep the compare path short. The next two
+lookups take the new values by bypass.
 
 The valid and dirty bits of the 256 cache lines are flops. The address-tag
 macros hold only the 23-bit tags and are written only by fills.
@@ -275,3 +281,77 @@ reads ``s_mrd``. ``tce_tweak`` has the ``n_wt`` ports. ``tce_return`` has the
 cluster has ``clk``, ``rst_n`` and ``scan_en``. The release-queue depth
 ``RELEASE_DEPTH`` (10) and ``ROUND_UNITS`` (5) are parameters of the top that it
 passes down.
+
+Clocks, resets and test
+-----------------------
+
+``clk`` (690 ps) clocks every unit but the register-port half of ``tce_regs``,
+which runs on ``reg_clk`` (5 ns, asynchronous). The only signals that cross
+between the two are the request, acknowledge and busy levels of the register
+handshake, each through a two-flop synchronizer, and the held access and read
+data, which the receiving side samples only while the synchronized level says
+that they are stable.
+
+Each reset input is asserted asynchronously into a two-stage synchronizer and
+released on the second edge of its own clock. Every other register uses the
+synchronized reset synchronously, so every other flop can be a scan flop. The
+core reset must be at least 8 ``clk`` cycles long, which covers the
+synchronizer, the open-forcing of every clock gate (the gate's latch follows
+its enable while the clock is low) and one more edge to clear the registers
+behind it. The register-port reset must be at least 4 ``reg_clk`` cycles long
+for the same reasons.
+
+In test mode (``test_mode`` = 1) a clock mux behind ``tce_clock_mux`` clocks
+the register-port half from ``clk``, both reset synchronizers pass their reset
+input straight through, and the 16 scan chains shift on ``clk`` at 10 ns. The
+``shift`` mode holds only ``test_mode`` at 1 and leaves ``scan_en`` free, so
+that the capture paths between the two halves of ``tce_regs`` are timed and
+hold-repaired on the one clock.
+
+Clock gates use the kit's ICG cell. Their test enable is ``scan_en``, so every
+gated register shifts. They gate each round unit, the fill-slot line buffers,
+the write-back buffer, the release queue and the register banks.
+
+Throughput
+----------
+
+The tweak pipeline admits one line every two cycles, so the block's rate is
+set by whether admission always has a line when its slot comes. Three limits
+follow from the interface's conditions.
+
+* ``s_mrd`` carries one beat a cycle. At 0.5 lines a cycle with two thirds
+  reads, data takes 2/3 of the cycles and each miss 2 beats, so misses must
+  stay below one line in three.
+* The ingress register has two cycles for each line. A lookup takes one, a
+  tag store one more, a fill four, each replay one and a dirty victim four.
+  With one tag store in sixteen requests and half the victims dirty, misses
+  must stay below one line in seven. The interface states one in eight.
+* A read holds its ID from acceptance to its second beat, and a write until
+  its tweak. With 64 IDs, a third of the lines being reads held for up to
+  about 170 cycles and a sixth being writes held for about 20 cycles fit, so
+  the rate holds with read returns within 150 cycles.
+
+Memories
+--------
+
+==================  =================  =====  =============================================
+Function            Macro              Count  Mapping
+==================  =================  =====  =============================================
+tag data            fakeram_256x64     8      way w in macros 2w and 2w+1 by address[8],
+                                              word {address[16:11], address[10:9]}, four
+                                              16-bit slots a word by address[7:6]
+address tags        fakeram7_64x28     4      one per way, entry address[16:11], 23-bit
+                                              tag address[39:17] in bits [22:0]
+pending table       fakeregfile_64x64  1      accepted request word at its ID
+holding buffer      fakeram7_64x256    2      bank by beat, entry by ID
+realm keys          fakeregfile_64x64  2      key[63:0] and key[127:64], entry by realm
+==================  =================  =====  =============================================
+
+The new memory release withdrew the 256x128 shape on which the tag data was
+first planned as four macros. Eight 256x64 macros hold the same 16 KB. Each
+lookup reads one macro of each way, chosen by ``address[8]``, so the hit
+latency is unchanged. The set-up script builds the project's view of the
+platform without the withdrawn shape, so any reference to it fails.
+
+The macros together take 9,783 um2: 8 x 702 (tag data), 4 x 88 (address
+tags), 3 x 234 (register files) and 2 x 1,556 (holding buffer).

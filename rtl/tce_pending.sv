@@ -1,0 +1,106 @@
+module tce_pending (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        accept,
+  input  logic [5:0]  accept_id,
+  input  logic [63:0] accept_word,
+
+  input  logic        rd_free,
+  input  logic [5:0]  rd_free_id,
+  input  logic        wt_free,
+  input  logic [5:0]  wt_free_id,
+  input  logic        ts_free,
+  input  logic [5:0]  ts_free_id,
+
+  output logic [63:0] pending,
+  output logic        idle,
+  output logic [6:0]  pending_count,
+
+  input  logic        pt_rd_req,
+  input  logic [5:0]  pt_rd_id,
+  input  logic        replay_read,
+  input  logic [5:0]  replay_id,
+  output logic [63:0] pt_rd_data
+);
+
+  // pending bits
+  logic [63:0] set_mask;
+  logic [63:0] free_mask;
+
+  assign set_mask  = {64{accept}} & (64'd1 << accept_id);
+  assign free_mask = ({64{rd_free}} & (64'd1 << rd_free_id))
+                   | ({64{wt_free}} & (64'd1 << wt_free_id))
+                   | ({64{ts_free}} & (64'd1 << ts_free_id));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending <= 64'd0;
+    end else begin
+      pending <= (pending & ~free_mask) | set_mask;
+    end
+  end
+
+  logic [6:0] count_next;
+
+  assign count_next = pending_count + 7'(accept) - 7'(rd_free) - 7'(wt_free) - 7'(ts_free);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending_count <= 7'd0;
+      idle          <= 1'b1;
+    end else begin
+      pending_count <= count_next;
+      idle          <= (count_next == 7'd0);
+    end
+  end
+
+  // pending table, the tweak side has the read port first
+  tce_rf_64x64 u_table (
+    .clk   (clk),
+    .re    (pt_rd_req | replay_read),
+    .raddr (pt_rd_req ? pt_rd_id : replay_id),
+    .rdata (pt_rd_data),
+    .we    (accept),
+    .waddr (accept_id),
+    .wdata (accept_word)
+  );
+
+  // assertions
+  property set_only_free_ids;
+    @(posedge clk) disable iff (!rst_n)
+      accept |-> !pending[accept_id];
+  endproperty
+  assert property (set_only_free_ids);
+
+  property read_free_pending;
+    @(posedge clk) disable iff (!rst_n)
+      rd_free |-> pending[rd_free_id];
+  endproperty
+  assert property (read_free_pending);
+
+  property write_free_pending;
+    @(posedge clk) disable iff (!rst_n)
+      wt_free |-> pending[wt_free_id];
+  endproperty
+  assert property (write_free_pending);
+
+  property store_free_pending;
+    @(posedge clk) disable iff (!rst_n)
+      ts_free |-> pending[ts_free_id];
+  endproperty
+  assert property (store_free_pending);
+
+  property replay_never_contends;
+    @(posedge clk) disable iff (!rst_n)
+      !(pt_rd_req & replay_read);
+  endproperty
+  assert property (replay_never_contends);
+
+  property count_matches_bits;
+    @(posedge clk) disable iff (!rst_n)
+      pending_count == 7'($countones(pending));
+  endproperty
+  assert property (count_matches_bits);
+
+endmodule
