@@ -1,0 +1,67 @@
+export PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+BUILD_DIR   ?= $(PROJECT_DIR)/build
+
+# design
+export DESIGN_NAME     = tce
+export DESIGN_NICKNAME = tce
+export PLATFORM        = asap7
+export PLATFORM_DIR    = $(BUILD_DIR)/platform/asap7
+
+export SYNTH_NETLIST_FILES ?= $(BUILD_DIR)/synth/tce.v
+export SDC_FILE            ?= $(PROJECT_DIR)/constraints/tce_func.sdc
+
+# libraries
+# LVT gives flops, tie cells and clock buffers; SLVT is there for the late paths
+export ASAP7_USE_VT = LVT SLVT
+export CORNER       = WC
+export CORNERS      = slow fast
+
+MACRO_SHAPES = fakeram_256x64 fakeram7_64x28 fakeregfile_64x64 fakeram7_64x256
+MACRO_LEFS   = $(foreach shape,$(MACRO_SHAPES),$(PLATFORM_DIR)/lef/$(shape).lef)
+MACRO_LIBS   = $(foreach shape,$(MACRO_SHAPES),$(PLATFORM_DIR)/lib/NLDM/$(shape).lib)
+
+export ADDITIONAL_LEFS = $(MACRO_LEFS)
+export ADDITIONAL_LIBS = $(MACRO_LIBS)
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
+
+# the regfile views carry no layout, which the GDS merge accepts only for these names
+export GDS_ALLOW_EMPTY = fake.*
+
+# floorplan
+export TCE_TARGET_UTILIZATION = 0.63
+export TCE_ASPECT_RATIO       = 4
+export TCE_CORE_MARGIN        = 1.08
+export TCE_MIN_CHANNEL        = 6.0
+export TCE_NARROW_CHANNEL     = 10.0
+export TCE_REGION_DENSITY     = 0.5
+export PRE_FLOORPLAN_TCL      = $(PROJECT_DIR)/flow/floorplan.tcl
+export POST_FLOORPLAN_TCL     = $(PROJECT_DIR)/flow/scan_swap.tcl
+export MACRO_PLACEMENT_TCL    = $(PROJECT_DIR)/flow/macros.tcl
+export POST_MACRO_PLACE_TCL   = $(PROJECT_DIR)/flow/regions.tcl
+export MACRO_ROWS_HALO_X      = 1.0
+export MACRO_ROWS_HALO_Y      = 1.0
+export PDN_TCL                = $(PROJECT_DIR)/flow/pdn.tcl
+
+# scan
+# the synchronizers keep their plain flops, so no chain passes through a crossing
+export TCE_SCAN_CHAINS = 16
+export TCE_SCAN_ENABLE = scan_en
+export TCE_SCAN_SKIP   = *u_core_reset.* *u_port_reset.* *_sync.*
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
+
+# pins
+export PRE_IO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/pins.tcl
+export IO_PLACER_H          = M4
+export IO_PLACER_V          = M5
+
+# placement
+export PLACE_DENSITY          = 0.62
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_DETAIL_PLACE_TCL  = $(PROJECT_DIR)/flow/place_repair.tcl
+
+# routing layers
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M7
