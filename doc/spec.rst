@@ -167,6 +167,15 @@ step runs beside the round and not in front of it. A unit accepts a new line
 every ceil(10/ROUND_UNITS) cycles, and the pipeline never stalls. With five
 units the pipeline admits one line every two cycles.
 
+One round with its key step took 576 ps in synthesis at the slow corner and
+left 0.3 ps after placement with 19% SLVT cells, which leaves no room for the
+clock tree and routing. Each unit is therefore split into two half-round
+stages (``HALF_ROUND`` = 1). The state is cut after ShiftRows and the key
+after the S-box of its last word, each half takes at most 400 ps, and a unit
+holds two lines interleaved. Lines enter in pairs on consecutive cycles, so the
+rate stays one line every two cycles and the latency from admission to the
+tweak doubles to 24 cycles.
+
 A write's tweak leaves on ``n_wt`` from a register. A read's tweak and verdict
 go to the release queue, in admission order. A line with verdict 2 gets an
 all-zero tweak.
@@ -184,8 +193,8 @@ lands while the register is still full is dropped and read again. The ID of a
 read is free after its second beat leaves, and so is its release slot.
 
 The release queue holds ceil(occupancy / 2) + 2 lines, where occupancy is the
-number of cycles from admission to the second beat leaving, which is 10 with one
-round a cycle.
+number of cycles from admission to the second beat leaving. That is about 28
+cycles with half-round stages, so the queue holds 16 lines (``RELEASE_DEPTH``).
 
 Register port
 -------------
@@ -279,8 +288,8 @@ key_wr_data        128    the key
 reads ``s_mrd``. ``tce_tweak`` has the ``n_wt`` ports. ``tce_return`` has the
 ``n_rd`` ports and reads ``s_mrd``. ``tce_regs`` has the register ports. Every
 cluster has ``clk``, ``rst_n`` and ``scan_en``. The release-queue depth
-``RELEASE_DEPTH`` (10) and ``ROUND_UNITS`` (5) are parameters of the top that it
-passes down.
+``RELEASE_DEPTH`` (16), ``ROUND_UNITS`` (5) and ``HALF_ROUND`` (1) are
+parameters of the top that it passes down.
 
 Clocks, resets and test
 -----------------------

@@ -1,6 +1,7 @@
 module tce #(
   parameter int ROUND_UNITS = 5,
-  parameter int RELEASE_DEPTH = 10
+  parameter bit HALF_ROUND = 1'b1,
+  parameter int RELEASE_DEPTH = 16
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -184,6 +185,7 @@ module tce #(
 
   tce_tweak #(
     .ROUND_UNITS   (ROUND_UNITS),
+    .HALF_ROUND    (HALF_ROUND),
     .RELEASE_DEPTH (RELEASE_DEPTH)
   ) u_tweak (
     .clk            (clk),

@@ -2,7 +2,7 @@ module tce_tweak
   import tce_aes_pkg::*;
 #(
   parameter int ROUND_UNITS = 5,
-  parameter int RELEASE_DEPTH = 10,
+  parameter int RELEASE_DEPTH = 16,
   // a whole round with its key step leaves too little of the 690 ps cycle for placement at the slow corner
   parameter bit HALF_ROUND = 1'b1
 ) (
