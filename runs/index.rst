@@ -1,0 +1,21 @@
+Runs
+====
+
+Every figure is at the slow corner (SS, 0.63 V, 100 C) with the functional
+constraints, ideal clocks before the clock tree, scan flops swapped in, 20 ps
+setup uncertainty and 5% derates. Area is standard-cell area after placement
+(macros add 9,783 um2), blank where it was not recorded. Hold, overflow and DRC are blank where the run stopped
+before the stage that measures them.
+
+=====  ==========  ==============================  =========  =======  ======  ====  ========  ===  ==========  ======
+Run    Commit      Change                          Stage      WNS ps   TNS ps  Hold  Overflow  DRC  Cells       Area um2
+=====  ==========  ==============================  =========  =======  ======  ====  ========  ===  ==========  ======
+r01    1d26e03     first full-size placement,      placement  +6.7     0.0                          75,847
+                   half-round units, 10 release
+                   slots
+r02    1d26e03     full-round units (experiment)   placement  -2.9     -2.9                         76,298      10,364
+r03    077e3d9     half-round units, 16 release    placement  +21.2    0.0                          77,415      11,191
+                   slots
+=====  ==========  ==============================  =========  =======  ======  ====  ========  ===  ==========  ======
+
+Records: the first placement and the round-unit decision (``r01_r03_round_unit``).
