@@ -1,0 +1,44 @@
+SIGNOFF_CONFIG  ?= signoff/tce.toml
+SIGNOFF_THREADS ?= 4
+CHECK_DIR       ?= $(BUILD)/so
+
+PLACED_DEF     = $(RESULTS)/3_place.def
+SYNTH_NETLIST  = $(SYNTH_DIR)/tce.v
+FAST_CELL_LIBS = $(subst _SS_,_FF_,$(SLOW_CELL_LIBS))
+SDC_SHIFT     ?= constraints/tce_shift.sdc
+
+# each step runs on its own, and a failing one does not stop the next
+CI_STEPS ?= signoff-front setup synth floorplan place signoff-early check-floorplan check-placed eqcheck check-withdrawn check-faults
+
+.PHONY: ci signoff-front signoff-early check-floorplan check-placed check-withdrawn check-faults
+
+ci:
+	$(PYTHON) scripts/ci_steps.py --make "$(MAKE)" --logs $(CHECK_DIR)/ci $(CI_STEPS)
+
+signoff-front:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_THREADS) --out $(CHECK_DIR)/front
+
+signoff-early:
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j $(SIGNOFF_THREADS) --out $(CHECK_DIR)/early
+
+check-floorplan:
+	$(PYTHON) scripts/check_floorplan.py --def $(PLACED_DEF) --config flow/config.mk \
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --netlist $(SYNTH_NETLIST)
+
+check-placed:
+	$(PYTHON) scripts/check_placed.py --def $(PLACED_DEF) \
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
+	  --slow-libs $(SLOW_CELL_LIBS) $(MACRO_LIBS) --fast-libs $(FAST_CELL_LIBS) $(MACRO_LIBS) \
+	  --rc $(PLATFORM_DIR)/setRC.tcl --mode func $(SDC_FUNC) --mode shift $(SDC_SHIFT) \
+	  --threads $(SIGNOFF_THREADS) --logs $(CHECK_DIR)/placed
+
+# the bad inputs of tests/faults are kept apart, since they name the withdrawn shape on purpose
+check-withdrawn:
+	$(PYTHON) scripts/check_withdrawn.py $(BUILD) rtl sim --exclude $(CHECK_DIR)/faults
+
+check-faults:
+	$(PYTHON) tests/faults/run_faults.py --out $(CHECK_DIR)/faults --def $(PLACED_DEF) \
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --netlist $(SYNTH_NETLIST) \
+	  --placed-check --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
+	  --slow-libs $(SLOW_CELL_LIBS) $(MACRO_LIBS) --fast-libs $(FAST_CELL_LIBS) $(MACRO_LIBS) \
+	  --rc $(PLATFORM_DIR)/setRC.tcl --mode func $(SDC_FUNC) --threads $(SIGNOFF_THREADS)

@@ -1,0 +1,145 @@
+#!/usr/bin/env python3
+"""Plant bad inputs and show that each of the project's own checks fails on them."""
+
+import argparse
+import gzip
+import re
+import struct
+import subprocess
+import sys
+from pathlib import Path
+
+WITHDRAWN = "fakeram_256x128"
+ROOT = Path(__file__).resolve().parents[2]
+BACKSLASH = "\\"
+
+
+def gds_record(kind, data_type, payload=b""):
+    if len(payload) % 2:
+        payload += b"\0"
+    return struct.pack(">HBB", len(payload) + 4, kind, data_type) + payload
+
+
+def write_gds(path, structure):
+    date = struct.pack(">12H", *([2000, 1, 1, 0, 0, 0] * 2))
+    units = bytes.fromhex("3e4189374bc6a7f0") + bytes.fromhex("3944b82fa09b5a54")
+    path.write_bytes(b"".join([
+        gds_record(0x00, 0x02, struct.pack(">H", 600)),
+        gds_record(0x01, 0x02, date),
+        gds_record(0x02, 0x06, b"faults"),
+        gds_record(0x03, 0x05, units),
+        gds_record(0x05, 0x02, date),
+        gds_record(0x06, 0x06, structure.encode()),
+        gds_record(0x07, 0x00),
+        gds_record(0x04, 0x00),
+    ]))
+
+
+def run(command):
+    result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True, stdin=subprocess.DEVNULL)
+    return result.returncode, result.stdout + result.stderr
+
+
+def expect(name, command, patterns, report):
+    status, output = run(command)
+    missing = [pattern for pattern in patterns if not re.search(pattern, output, re.M)]
+    caught = status != 0 and not missing
+    report.append((name, caught, status, missing))
+    print(f"{'caught' if caught else 'MISSED':7} {name}: exit {status}" + (f", no match for {missing}" if missing else ""))
+    if not caught:
+        print(output[-3000:])
+
+
+def damage_def(text, pin, macro, flop):
+    lines = text.split("\n")
+    die = re.search(r"DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \)", text)
+    low_y = die.group(2)
+    done = set()
+    in_pin = False
+    for index, line in enumerate(lines):
+        words = line.split()
+        if len(words) > 2 and words[0] == "-" and words[1] == pin:
+            in_pin = True
+        if in_pin:
+            match = re.search(r"\+ (PLACED|FIXED) \( (\S+) (\S+) \) (\S+)", line)
+            if match:
+                lines[index] = line.replace(match.group(0), f"+ {match.group(1)} ( {match.group(2)} {low_y} ) N")
+                done.add("pin")
+                in_pin = False
+        if len(words) > 2 and words[0] == "-" and words[1] == macro:
+            lines[index] = re.sub(r"\) (N|FN) ;", ") S ;", line)
+            done.add("macro")
+        if len(words) > 2 and words[0] == "-" and words[1] == flop:
+            lines[index] = re.sub(r" SDFH(x\d)_ASAP7_75t_(\w+) ", r" DFFHQN\1_ASAP7_75t_\2 ", line)
+            done.add("flop")
+    if done != {"pin", "macro", "flop"}:
+        raise SystemExit(f"the layout has no {sorted({'pin', 'macro', 'flop'} - done)} to damage")
+    return "\n".join(lines)
+
+
+# each fault is a damaged copy of a built view, or a small view written here, so that no layout is kept in the repository
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--out", type=Path, required=True)
+    parser.add_argument("--def", dest="layout", type=Path, required=True)
+    parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--netlist", type=Path, required=True)
+    parser.add_argument("--placed-check", nargs=argparse.REMAINDER, default=[],
+                        help="the rest of a check_placed.py command line, without --def and --logs")
+    args = parser.parse_args()
+
+    out = args.out.resolve()
+    out.mkdir(parents=True, exist_ok=True)
+    report = []
+
+    # withdrawn shape, as text, compressed text and GDS
+    netlist = out / "withdrawn" / "tag_data.v"
+    netlist.parent.mkdir(exist_ok=True)
+    netlist.write_text(f"module tag_data (input clk);\n  {WITHDRAWN} u_macro (.clk (clk));\nendmodule\n")
+    liberty = out / "withdrawn_lib" / "tag_data.lib.gz"
+    liberty.parent.mkdir(exist_ok=True)
+    liberty.write_bytes(gzip.compress(f"library (tag_data) {{\n  cell ({WITHDRAWN}) {{\n  }}\n}}\n".encode(), mtime=0))
+    layout = out / "withdrawn_gds" / "tag_data.gds"
+    layout.parent.mkdir(exist_ok=True)
+    write_gds(layout, WITHDRAWN)
+    for path in (netlist, liberty, layout):
+        expect(f"withdrawn shape in {path.name}", [sys.executable, "scripts/check_withdrawn.py", str(path.parent)],
+               [rf"^FAIL .*{re.escape(path.name)} names {WITHDRAWN}"], report)
+    expect("nothing to search", [sys.executable, "scripts/check_withdrawn.py", str(out / "withdrawn_gds"), "--exclude", str(out / "withdrawn_gds")],
+           [r"^FAIL  no netlist"], report)
+
+    # placed layout with a north pin on the south edge, a macro turned over and a flop left without scan
+    text = args.layout.read_text()
+    pin = "n_req_valid"
+    macro = re.search(r"^\s*- (\S+) fakeram_256x64 ", text, re.M).group(1)
+    flop = re.search(r"^\s*- (\S+) SDFHx\d_ASAP7_75t_\w+ ", text, re.M).group(1)
+    damaged = out / "floorplan" / "damaged.def"
+    damaged.parent.mkdir(exist_ok=True)
+    damaged.write_text(damage_def(text, pin, macro, flop))
+    expect("floorplan on a damaged layout",
+           [sys.executable, "scripts/check_floorplan.py", "--def", str(damaged), "--config", "flow/config.mk",
+            "--lef", *args.lef, "--netlist", str(args.netlist)],
+           [rf"^FAIL  floorplan/pins .*{pin} on south, wanted north",
+            r"^FAIL  floorplan/macros/orientation .* 1 S",
+            rf"^FAIL  floorplan/scan/flops .*plain: {re.escape(flop.replace(BACKSLASH, ''))}"], report)
+
+    # two macros on one spot
+    if args.placed_check:
+        macros = re.findall(r"^\s*- (\S+) fakeram_256x64 .*?\+ (?:PLACED|FIXED|FIRM) (\( \S+ \S+ \))", text, re.M)
+        (moved, _), (_, target) = macros[0], macros[1]
+        stacked = re.sub(rf"^(\s*- {re.escape(moved)} fakeram_256x64 .*?\+ (?:PLACED|FIXED|FIRM) )\( \S+ \S+ \)",
+                         lambda match: match.group(1) + target, text, count=1, flags=re.M)
+        overlapped = out / "placed" / "overlapped.def"
+        overlapped.parent.mkdir(exist_ok=True)
+        overlapped.write_text(stacked)
+        expect("placed check on overlapping macros",
+               [sys.executable, "scripts/check_placed.py", "--def", str(overlapped), "--logs", str(out / "placed" / "logs"), *args.placed_check],
+               [r"^FAIL  placed/macros .*1 illegal: .* overlaps "], report)
+
+    missed = [name for name, caught, _, _ in report if not caught]
+    print(f"{len(report) - len(missed)} passed, {len(missed)} failed")
+    return 1 if missed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
