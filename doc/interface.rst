@@ -257,7 +257,7 @@ All registers live in the core domain. Their reset is the core reset.
 Address  Name           Type  Contents
 =======  =============  ====  ==========================================================
 0x000    ID             RO    0x54434501
-0x004    STATUS         RO    [6:0] pending IDs, [8] a commit is draining the block
+0x004    STATUS         RO    [6:0] pending IDs
 0x008    ERROR          W1C   [0] id_reuse, [1] bad_type
 0x010    REALM_EN_LO    RW    enable of realms 31 to 0
 0x014    REALM_EN_HI    RW    enable of realms 63 to 32
@@ -327,6 +327,9 @@ the cache is gone and the old ciphertext may carry an old color.
 An access on the register port during a core reset waits without acknowledge
 until the core has left reset, and is then performed. An access whose request
 arrived in the core before a core reset may be performed a second time after it.
+A ``KEY3`` or ``BASE_HI`` write performed again after a core reset commits the
+staged words as the reset left them (zero), so software must write every word
+of a key or base again after a core reset.
 
 While ``reg_rst_n`` is low, ``reg_ack`` is low. A register-port reset alone
 leaves the core running with its configuration. A command that the core had
