@@ -54,6 +54,11 @@ SYNTH_KEY     := $(call hash_of,$(RTL_SOURCES) $(SDC_FUNC) tools/synth.tcl tools
 FLOORPLAN_KEY := $(call hash_of,flow/config.mk flow/floorplan.tcl flow/scan_cells.tcl \
                    flow/scan_swap.tcl flow/macros.tcl flow/regions.tcl flow/pdn.tcl,$(SYNTH_KEY))
 PLACE_KEY     := $(call hash_of,flow/scan_stitch.tcl flow/pins.tcl flow/place_repair.tcl flow/place_report.tcl,$(FLOORPLAN_KEY))
+LAYOUT_COMMON := flow/modes.tcl flow/stage_report.tcl $(SDC_FUNC) constraints/tce_shift.sdc
+CTS_KEY       := $(call hash_of,flow/cts.tcl flow/post_cts.tcl $(LAYOUT_COMMON),$(PLACE_KEY))
+ROUTE_KEY     := $(call hash_of,flow/global_route.tcl flow/post_global_route.tcl $(LAYOUT_COMMON),$(CTS_KEY))
+ECO_KEY       := $(call hash_of,flow/eco.tcl $(LAYOUT_COMMON),$(ROUTE_KEY))
+FINAL_KEY     := $(call hash_of,flow/final.tcl flow/final_timing.tcl $(LAYOUT_COMMON),$(ECO_KEY))
 
 # $(1) stamp, $(2) key, $(3) commands
 define run_stage
@@ -69,7 +74,7 @@ define run_stage
 	fi
 endef
 
-.PHONY: setup synth floorplan place pictures eqcheck clean
+.PHONY: setup synth floorplan place cts route eco final gds pictures eqcheck clean
 
 setup:
 	$(PYTHON) scripts/setup_platform.py --target $(PLATFORM_DIR)
@@ -90,12 +95,49 @@ place: floorplan
 	  LAYOUT_ODB=$(RESULTS)/3_place.odb LAYOUT_DEF=$(RESULTS)/3_place.def $(PNR_DEF))
 	@sed -n '/^place summary: cells/,/^tns/p' $(LOGS)/3_5_place_dp.log
 
+cts: place
+	$(call run_stage,$(STAMPS)/cts,$(CTS_KEY),\
+	  $(FLOW_MAKE) do-cts && \
+	  LAYOUT_ODB=$(RESULTS)/4_cts.odb LAYOUT_DEF=$(RESULTS)/4_cts.def $(PNR_DEF))
+	@grep -h "^cts: \|^post_cts_repair: " $(LOGS)/4_1_cts.log
+
+# global route, detailed route with antenna repair, and fill cells
+route: cts
+	$(call run_stage,$(STAMPS)/route,$(ROUTE_KEY),\
+	  $(FLOW_MAKE) do-route)
+	@grep -h "^global_route: " $(LOGS)/5_1_grt.log
+	@grep -h "Number of violations\|Total wire length" $(LOGS)/5_2_route.log | tail -2
+
+# the ECO step times the routed design with extracted parasitics and repairs it only where a
+# scene fails; its database then takes the place of the routed one
+eco: route
+	$(call run_stage,$(STAMPS)/eco,$(ECO_KEY),\
+	  rm -f $(RESULTS)/5_4_eco.odb && \
+	  $(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco > /dev/null && \
+	  if [ -f $(RESULTS)/5_4_eco.odb ]; then cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb; \
+	  else cp $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_route.odb; fi)
+	@grep -h "^routed: \|^eco" $(LOGS)/5_4_eco.log
+
+# final database, DEF, netlist and GDS
+final: eco
+	$(call run_stage,$(STAMPS)/final,$(FINAL_KEY),\
+	  $(FLOW_MAKE) do-finish && $(FLOW_MAKE) do-gds)
+	@grep -h "^final: " $(LOGS)/6_report.log
+	@ls -l $(RESULTS)/6_final.odb $(RESULTS)/6_final.def $(RESULTS)/6_final.v $(RESULTS)/6_final.gds
+
+gds: final
+
 pictures: place
 	mkdir -p $(FLOW_DIR)/pictures
 	QT_QPA_PLATFORM=offscreen LAYOUT_LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" \
 	  LAYOUT_DEF=$(RESULTS)/3_place.def PICTURE=$(FLOW_DIR)/pictures/tce_place.png \
 	  openroad -no_init -threads 4 -exit flow/picture.tcl > $(FLOW_DIR)/pictures/picture.log 2>&1
 	@ls -l $(FLOW_DIR)/pictures/tce_place.png
+	if [ -f $(RESULTS)/6_final.def ]; then \
+	  QT_QPA_PLATFORM=offscreen LAYOUT_LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" \
+	    LAYOUT_DEF=$(RESULTS)/6_final.def PICTURE=$(FLOW_DIR)/pictures/tce_final.png \
+	    openroad -no_init -threads 4 -exit flow/picture.tcl >> $(FLOW_DIR)/pictures/picture.log 2>&1 && \
+	  ls -l $(FLOW_DIR)/pictures/tce_final.png; fi
 
 eqcheck: place
 	@$(EQ_RUN)

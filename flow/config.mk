@@ -65,3 +65,28 @@ export POST_DETAIL_PLACE_TCL  = $(PROJECT_DIR)/flow/place_repair.tcl
 export MIN_ROUTING_LAYER     = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER     = M7
+
+# clock tree
+# the builder's own repair after the tree is skipped: the hook first reads the constraints again,
+# so that the port budgets follow the tree, and then repairs both modes at both corners
+export TCE_SDC_FUNC            = $(PROJECT_DIR)/constraints/tce_func.sdc
+export TCE_SDC_SHIFT           = $(PROJECT_DIR)/constraints/tce_shift.sdc
+export TCE_CLOCK_ROOT_BUFFER   = BUFx16f_ASAP7_75t_L
+export TCE_CLOCK_TRUNK_BUFFER  = BUFx12f_ASAP7_75t_L
+export TCE_CLOCK_BUFFERS       = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+export TCE_CLOCK_MAX_SKEW      = 40
+export TCE_CLOCK_MAX_SLEW      = 45
+export PRE_CTS_TCL             = $(PROJECT_DIR)/flow/cts.tcl
+export POST_CTS_TCL            = $(PROJECT_DIR)/flow/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING  = 1
+export SETUP_SLACK_MARGIN      = 0
+export HOLD_SLACK_MARGIN       = 10
+
+# global route
+# its repair after the route runs in both modes, as the one after the tree
+export PRE_GLOBAL_ROUTE_TCL  = $(PROJECT_DIR)/flow/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/post_global_route.tcl
+
+# final report
+export PRE_FINAL_REPORT_TCL  = $(PROJECT_DIR)/flow/final.tcl
+export POST_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/final_timing.tcl

@@ -16,6 +16,8 @@ r01    1d26e03     first full-size placement,      placement  +6.7     0.0      
 r02    1d26e03     full-round units (experiment)   placement  -2.9     -2.9                         76,298      10,364
 r03    077e3d9     half-round units, 16 release    placement  +21.2    0.0                          77,415      11,191
                    slots
+r04    7757617     reset bypass built from kit     placement  +16.0    0.0                          78,996      11,286
+                   cells
 =====  ==========  ==============================  =========  =======  ======  ====  ========  ===  ==========  ======
 
 Records: the first placement and the round-unit decision (``r01_r03_round_unit``).
