@@ -18,6 +18,12 @@ r03    077e3d9     half-round units, 16 release    placement  +21.2    0.0      
                    slots
 r04    7757617     reset bypass built from kit     placement  +16.0    0.0                          78,996      11,286
                    cells
+r05    09c7afe     clock tree, hold repair,        global     -34.9    -228.3  +10.0 49,554        87,471
+                   global route                    route
 =====  ==========  ==============================  =========  =======  ======  ====  ========  ===  ==========  ======
 
-Records: the first placement and the round-unit decision (``r01_r03_round_unit``).
+Run r05 is timed with propagated clocks after the tree and repair, so its
+slack is not comparable with the placement runs before it.
+
+Records: the first placement and the round-unit decision (``r01_r03_round_unit``),
+the first clock tree and global route (``r05_global_route``).
