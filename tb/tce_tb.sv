@@ -174,13 +174,38 @@ module tce_tb;
 
   logic [63:0] prng_state = 64'h9e3779b97f4a7c15;
 
-  function automatic int unsigned rnd();
+  // the workload's plan and memory latencies have streams of their own, so
+  // that the block's timing does not change what is offered
+  logic [63:0] plan_state = 64'h9e3779b97f4a7c15;
+  logic [63:0] latency_state = 64'h9e3779b97f4a7c15;
+
+  function automatic logic [63:0] xorshift(input logic [63:0] state);
+    logic [63:0] next;
+    next = state ^ (state >> 12);
+    next = next ^ (next << 25);
+    next = next ^ (next >> 27);
+    return next;
+  endfunction
+
+  function automatic int unsigned scramble(input logic [63:0] state);
     logic [63:0] product;
-    prng_state = prng_state ^ (prng_state >> 12);
-    prng_state = prng_state ^ (prng_state << 25);
-    prng_state = prng_state ^ (prng_state >> 27);
-    product = prng_state * 64'h2545f4914f6cdd1d;
+    product = state * 64'h2545f4914f6cdd1d;
     return product[63:32];
+  endfunction
+
+  function automatic int unsigned rnd();
+    prng_state = xorshift(prng_state);
+    return scramble(prng_state);
+  endfunction
+
+  function automatic int unsigned plan_rnd();
+    plan_state = xorshift(plan_state);
+    return scramble(plan_state);
+  endfunction
+
+  function automatic int unsigned latency_rnd();
+    latency_state = xorshift(latency_state);
+    return scramble(latency_state);
   endfunction
 
   function automatic int range(input int low, input int high);
@@ -382,6 +407,24 @@ module tce_tb;
   bit offer_pause = 1'b0;
   bit reuse_block = 1'b0;
 
+  // workload plan
+  bit g_plan = 1'b0;
+  int plan_requests = 0;
+  int plan_lines = 0;
+  int plan_reads = 0;
+  int plan_store_at = 0;
+  int plan_write_at = 0;
+  int plan_miss_at = 0;
+  int plan_misses = 0;
+  int plan_dirty_misses = 0;
+  int plan_clean_next = 0;
+  int plan_dirty_next = 0;
+  logic [28:0] plan_dirty [$];
+  bit plan_window [logic [28:0]];
+  bit set_written_back [64];
+  int window_fetches = 0;
+  int window_dirty_victims = 0;
+
   typedef struct {
     int kind;
     logic [33:0] line;
@@ -415,6 +458,15 @@ module tce_tb;
   logic [63:0] mem_hold_ids = '0;
   bit reset_noise = 1'b0;
 
+  // latency bounds, zero for none
+  int data_bound = 0;
+  int tag_bound = 0;
+  int tag_lat_min = 20;
+  int tag_lat_max = 100;
+  int late_beats = 0;
+  int data_latency_max = 0;
+  int tag_latency_max = 0;
+
   localparam int SLOTS = 256;
   bit m_used [SLOTS];
   bit m_is_write [SLOTS];
@@ -423,6 +475,8 @@ module tce_tb;
   int m_seq [SLOTS];
   int m_blocker [SLOTS];
   int m_time [SLOTS][2];
+  int m_start [SLOTS];
+  int m_due [SLOTS];
   bit m_beat_done [SLOTS][2];
   bit m_data_ok [SLOTS];
   logic [511:0] m_wdata [SLOTS];
@@ -809,9 +863,22 @@ module tce_tb;
     m_next_seq++;
     m_beat_done[slot][0] = 1'b0;
     m_beat_done[slot][1] = 1'b0;
-    first = cycle + range(lat_min, lat_max);
-    second = first + range(0, beat_spread);
-    order = int'(rnd() % 2);
+    m_start[slot] = cycle;
+    if (data_bound > 0) begin
+      if (id[6]) begin
+        first = cycle + tag_lat_min + int'(latency_rnd() % (tag_lat_max - tag_lat_min + 1));
+        m_due[slot] = cycle + tag_bound;
+      end else begin
+        first = cycle + lat_min + int'(latency_rnd() % (lat_max - lat_min + 1));
+        m_due[slot] = cycle + data_bound;
+      end
+      second = first + int'(latency_rnd() % (beat_spread + 1));
+      order = int'(latency_rnd() % 2);
+    end else begin
+      first = cycle + range(lat_min, lat_max);
+      second = first + range(0, beat_spread);
+      order = int'(rnd() % 2);
+    end
     m_time[slot][order] = first;
     m_time[slot][1 - order] = second;
     m_data_ok[slot] = 1'b0;
@@ -844,6 +911,23 @@ module tce_tb;
       void'(arch_line(offset[28:0]));
   endfunction
 
+  // a write-back in the set since its previous fetch is the dirty victim of
+  // the miss that the fetch serves
+  function automatic void count_window_miss();
+    logic [33:0] offset;
+    offset = s_mreq_addr - base;
+    if (s_mreq_write)
+      set_written_back[offset[5:0]] = 1'b1;
+    else begin
+      if (plan_window.exists(offset[28:0])) begin
+        window_fetches++;
+        if (set_written_back[offset[5:0]])
+          window_dirty_victims++;
+      end
+      set_written_back[offset[5:0]] = 1'b0;
+    end
+  endfunction
+
   function automatic void sample_mreq();
     int slot;
     int id;
@@ -854,6 +938,8 @@ module tce_tb;
       return;
     end
     last_progress_cycle = cycle;
+    if (s_mreq_id[6])
+      count_window_miss();
     if (s_mreq_write) begin
       writeback_count++;
       if (s_mreq_id !== 7'h40)
@@ -921,6 +1007,18 @@ module tce_tb;
     end
   endfunction
 
+  // the beat driven now is sampled at the next edge
+  function automatic void note_latency(input int slot);
+    int latency;
+    latency = cycle + 1 - m_start[slot];
+    if (cycle + 1 > m_due[slot])
+      late_beats++;
+    if (m_id[slot][6] && latency > tag_latency_max)
+      tag_latency_max = latency;
+    if (!m_id[slot][6] && latency > data_latency_max)
+      data_latency_max = latency;
+  endfunction
+
   always @(posedge clk) begin
     int eligible [$];
     int pick;
@@ -948,10 +1046,18 @@ module tce_tb;
             if (!m_beat_done[slot][b] && m_time[slot][b] <= cycle)
               eligible.push_back(2 * slot + b);
       end
-      if (eligible.size() > 0) begin
+      if (eligible.size() > 0 && data_bound > 0) begin
+        pick = eligible[0];
+        foreach (eligible[i])
+          if (m_due[eligible[i] / 2] < m_due[pick / 2])
+            pick = eligible[i];
+      end else if (eligible.size() > 0)
         pick = eligible[rnd() % eligible.size()];
+      if (eligible.size() > 0) begin
         slot = pick / 2;
         beat = pick % 2;
+        if (data_bound > 0)
+          note_latency(slot);
         s_mrd_valid = 1'b1;
         s_mrd_id = m_id[slot];
         s_mrd_beat = 1'(beat);
@@ -1074,6 +1180,76 @@ module tce_tb;
       g_left--;
   endfunction
 
+  // misses alternate between the even cold sets, whose lines stay clean, and
+  // the odd ones, where every line is made dirty, so half the victims are dirty
+  function automatic logic [28:0] plan_cold_region();
+    logic [5:0] set;
+    if (plan_misses % 2 == 0) begin
+      set = 6'(32 + 2 * (plan_clean_next % 16));
+      plan_clean_next++;
+    end else begin
+      set = 6'(33 + 2 * (plan_dirty_next % 16));
+      plan_dirty_next++;
+      plan_dirty_misses++;
+    end
+    plan_misses++;
+    cold_next = cold_next + 23'd1;
+    if (measure_on)
+      plan_window[{cold_next, set}] = 1'b1;
+    return {cold_next, set};
+  endfunction
+
+  function automatic void plan_restart();
+    plan_requests = 0;
+    plan_lines = 0;
+    plan_reads = 0;
+    plan_misses = 0;
+    plan_dirty_misses = 0;
+  endfunction
+
+  // one tag store in each 16 requests, one write in each 3 lines and one
+  // miss in each 64 lines, each at a random place in its group
+  function automatic void offer_planned();
+    int id;
+    int kind;
+    int realm;
+    int ptag;
+    logic [28:0] region;
+    id = pick_free_id();
+    if (id < 0)
+      return;
+    if (plan_requests % 16 == 0)
+      plan_store_at = int'(plan_rnd() % 16);
+    region = hot_regions[plan_rnd() % hot_regions.size()];
+    if (plan_requests % 16 == plan_store_at) begin
+      kind = STORE;
+      ptag = int'(plan_rnd() % 16);
+      // new line of a dirty set, once filled
+      if (plan_dirty.size() > 0 && region_filled.exists(plan_dirty[0]))
+        region = plan_dirty.pop_front();
+    end else begin
+      if (plan_lines % 3 == 0)
+        plan_write_at = int'(plan_rnd() % 3);
+      if (plan_lines % 64 == 0)
+        plan_miss_at = int'(plan_rnd() % 64);
+      kind = (plan_lines % 3 == plan_write_at) ? WRITE : READ;
+      ptag = (int'(plan_rnd() % 100) < g_match) ? -1 : int'(plan_rnd() % 16);
+      if (plan_lines % 64 == plan_miss_at) begin
+        region = plan_cold_region();
+        if (region[0])
+          plan_dirty.push_back(region);
+      end
+      if (kind == READ)
+        plan_reads++;
+      plan_lines++;
+    end
+    plan_requests++;
+    realm = traffic_realms[plan_rnd() % traffic_realms.size()];
+    offer(kind, {region, 5'(plan_rnd())}, realm, ptag, id);
+    if (g_left > 0)
+      g_left--;
+  endfunction
+
   always @(posedge clk) begin
     directed_t item;
     int id;
@@ -1095,8 +1271,12 @@ module tce_tb;
               offer(item.kind, item.line, item.realm, item.ptag, id);
             end
           end
-        end else if (g_left != 0 && chance(g_rate))
-          offer_random();
+        end else if (g_left != 0 && chance(g_rate)) begin
+          if (g_plan)
+            offer_planned();
+          else
+            offer_random();
+        end
       end
     end
   end
@@ -1650,31 +1830,62 @@ module tce_tb;
     int first;
     int last;
     real per_line;
+    logic [28:0] region;
+    logic [28:0] dirty_regions [$];
     setup_realms();
     use_hot(32);
     warm(hot_regions);
 
-    g_read = 625;
-    g_write = 313;
-    g_store = 62;
-    g_store_hot = 1'b1;
-    g_hot = 90;
-    g_cold_set_low = 32;
-    g_cold_sets = 32;
+    // cold sets full, odd ones dirty
+    for (int way = 0; way < 4; way++) begin
+      for (int set = 32; set < 64; set++) begin
+        cold_next = cold_next + 23'd1;
+        region = {cold_next, 6'(set)};
+        send(READ, line_of(region, int'(rnd() % 32)), 1, -1, 0);
+        if (set % 2 == 1)
+          dirty_regions.push_back(region);
+      end
+      wait_idle();
+    end
+    foreach (dirty_regions[i])
+      send(STORE, line_of(dirty_regions[i], int'(rnd() % 32)), 1, int'(rnd() % 16), 0);
+    wait_idle();
+
+    g_plan = 1'b1;
     g_rate = 100;
     g_match = 90;
+    data_bound = 150;
+    tag_bound = 100;
+    lat_min = 20;
+    lat_max = 143;
+    tag_lat_min = 20;
+    tag_lat_max = 93;
     beat_spread = 3;
     hit_figure_on = 1'b1;
-    g_left = 3200;
-    while (g_left > 2900)
+    g_left = 256;
+    while (g_left > 0)
       @(posedge clk);
+
+    // measured window, whole plan groups
+    plan_restart();
+    late_beats = 0;
+    data_latency_max = 0;
+    tag_latency_max = 0;
     measure_on = 1'b1;
+    g_left = 3072;
     while (g_left > 0)
       @(posedge clk);
     measure_on = 1'b0;
     hit_figure_on = 1'b0;
     wait_idle();
+    g_plan = 1'b0;
 
+    $display("workload window: %0d requests, %0d lines, %0d reads, %0d tag stores, %0d misses (%0d in dirty sets)",
+             plan_requests, plan_lines, plan_reads, plan_requests - plan_lines, plan_misses, plan_dirty_misses);
+    $display("workload window: tag fetches %0d, dirty victims %0d; latency at most %0d cycles for data, %0d for tag lines",
+             window_fetches, window_dirty_victims, data_latency_max, tag_latency_max);
+    if (late_beats > 0)
+      fail($sformatf("memory model: %0d beats returned after their bound", late_beats));
     if (measure_done.size() < 100)
       fail($sformatf("only %0d lines completed in the measured window", measure_done.size()));
     else begin
@@ -2450,6 +2661,8 @@ module tce_tb;
     prng_state = 64'h9e3779b97f4a7c15 ^ (64'(seed) * 64'hbf58476d1ce4e5b9);
     for (int i = 0; i < test_name.len(); i++)
       prng_state = (prng_state ^ 64'(test_name.getc(i))) * 64'h100000001b3;
+    plan_state = prng_state ^ 64'h6a09e667f3bcc908;
+    latency_state = prng_state ^ 64'hbb67ae8584caa73b;
     void'(rnd());
 
     // AES model against FIPS 197, appendix B and appendix C.1
