@@ -65,6 +65,21 @@ module tce_tag_lookup (
     return result;
   endfunction
 
+  // color into one slot
+  // each slot takes a constant select: Yosys writes a variable part-select write as a shift by a
+  // negative amount, which Verilator evaluates wrongly
+  function automatic logic [63:0] merge(input logic [63:0] word, input logic [1:0] slot,
+                                        input logic [3:0] color);
+    logic [63:0] result;
+    result = word;
+    for (int s = 0; s < 4; s++) begin
+      if (slot == 2'(s)) begin
+        result[16 * s +: 16] = {4{color}};
+      end
+    end
+    return result;
+  endfunction
+
   // hit stage state used at the macro pins and by the lookup behind
   logic        s2_evict;
   logic [1:0]  s2_victim;
@@ -77,10 +92,7 @@ module tce_tag_lookup (
   logic [63:0] store_word;
 
   // tag-store write data: the hit way's word with the new color in its slot
-  always_comb begin
-    store_word = s2_words[s2_way];
-    store_word[{s2_addr[7:6], 4'b0000} +: 16] = {4{s2_color}};
-  end
+  assign store_word = merge(s2_words[s2_way], s2_addr[7:6], s2_color);
 
   // macros
   logic [63:0] data_rdata [8];
@@ -178,7 +190,7 @@ module tce_tag_lookup (
     for (int w = 0; w < 4; w++) begin
       word[w] = s1_addr[8] ? data_rdata[2 * w + 1] : data_rdata[2 * w];
       if (forward && s2_way == 2'(w)) begin
-        word[w][{s2_addr[7:6], 4'b0000} +: 16] = {4{s2_color}};
+        word[w] = merge(word[w], s2_addr[7:6], s2_color);
       end
       slot[w] = word[w][{s1_addr[7:6], 4'b0000} +: 16];
     end

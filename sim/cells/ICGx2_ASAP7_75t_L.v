@@ -7,7 +7,9 @@ module ICGx2_ASAP7_75t_L (
 
   reg enable_latched;
 
-  always @(CLK or ENA or SE) begin
+  // written as always_latch because Verilator misses the clock's fall in a block with a listed
+  // sensitivity whenever another delayed process wakes at that same time
+  always_latch begin
     if (!CLK) begin
       enable_latched <= ENA | SE;
     end
