@@ -364,3 +364,30 @@ platform without the withdrawn shape, so any reference to it fails.
 
 The macros together take 9,783 um2: 8 x 702 (tag data), 4 x 88 (address
 tags), 3 x 234 (register files) and 2 x 1,556 (holding buffer).
+
+Size
+----
+
+``ROUND_UNITS`` is 5, because the whole block synthesizes to far fewer than
+the 110,000 cells that sign-off fits in one level. Synthesis of each cluster
+alone at 690 ps gave the figures below, and the whole block came to 72,324
+cells with 13,853 flip-flops (run r04), against 80,000 planned.
+
+==============================  ===========  ==========================================
+Cluster                         Planned      Synthesized alone
+==============================  ===========  ==========================================
+tweak: admission, key macros,   55,000       46,990 (half-round stages)
+round units
+lookup side: ingress, pending   11,000 and   22,036
+table, tag lookup and fill,     part of
+check lanes, memory port        7,000
+return path                     7,000        4,782
+register port                   part of      1,493
+                                7,000
+==============================  ===========  ==========================================
+
+The lookup side is twice its estimate because the four fill slots hold their
+512-bit tag lines and the write-back buffer in flip-flops (2,560 bits), and
+the result array, the waiting lists and the per-line valid and dirty bits are
+flip-flops too. The round units come in under their estimate, which leaves
+the total near the plan.
