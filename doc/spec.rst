@@ -129,6 +129,13 @@ it while it waits, goes to the retry list in acceptance order. While the retry
 list holds an ID, ``n_req_ready`` is low. When a slot frees, the retry list is
 replayed, ahead of new requests.
 
+A slot issues its fetch only after every write-back of the same tag line has
+been requested, and tag requests leave in the order in which their slots were
+allocated, so a re-fetch never overtakes the write-back of a dirty victim of
+the same tag line. No retry replay is scheduled while a slot is filling or
+replaying, so a request from the retry list never overtakes an older request
+that waits on a slot for the same line.
+
 Replays read their request word from the pending table. The tweak admission
 has priority on the pending table's read port. A replay that loses the port in
 its reserved cycle leaves that ingress cycle empty and tries again.
@@ -391,3 +398,47 @@ The lookup side is twice its estimate because the four fill slots hold their
 the result array, the waiting lists and the per-line valid and dirty bits are
 flip-flops too. The round units come in under their estimate, which leaves
 the total near the plan.
+
+Reference and protocol models
+-----------------------------
+
+The reference model (``model/tce_model.py``) applies requests in acceptance
+order and gives, for each, the outcomes that the block may legally give:
+verdict, tweak and the tags used. After a core reset, a line recolored since
+the last write-back that the model knows of may hold any color stored since
+then, because evictions write back at times that the model cannot see. A
+request accepted while a realm-enable write is pending may see either value.
+
+Two Murphi models check the tag cache at the smallest sizes at which requests
+collide, with ``make model``.
+
+==================  ====================================================  ===========  ======
+Model               Size                                                  States       Time
+==================  ====================================================  ===========  ======
+tag protocol        3 IDs, 2 fill slots, 2 ways, 3 tag lines, 2 colors    1,884,267    141 s
+lookup pipeline     1 slot, 3 IDs, 2 tags a word                          2,357,567    102 s
+lookup pipeline     2 slots, 4 IDs, 1 tag a word                          864,775      88 s
+==================  ====================================================  ===========  ======
+
+The message model treats one lookup as one step and checks slot and way
+ownership, the color that each check sees, that a dirty line's write-back is
+requested before any fetch of that line, and that every request can complete.
+The pipeline model steps one clock edge at a time and checks the same
+properties, the write-queue bound and the valid way at every tag-store write.
+It reaches forwarding, a tag store during a dirty read-out, a write verdict
+beside a dirty eviction, the retry list with every slot busy and a replayed
+write waiting for the write queue.
+
+The models found the two ordering rules of the section Misses and fills (a
+re-fetch overtaking a dirty write-back, and a retry replay overtaking a
+request that waits on a slot), and they confirmed that without the victim
+exclusion a recolor is lost. Each counterexample is a case of the lookup
+side's unit bench.
+
+The models leave out the following. The message model has one data line per
+tag line with both beats as one message, a free victim choice, and no base
+change, core reset or disabled realm. The pipeline model has one set and one
+word per way, fills and read-outs of two cycles instead of four, a write queue
+of one entry, writes and tag stores only, one stored color, an abstract memory
+side with unbounded latency, and the bypass of the valid, dirty and
+pseudo-LRU bits as its net effect.
