@@ -736,6 +736,39 @@ module cache_tb;
     end
   end
 
+  // tag-line requests in slot allocation order, a dirty victim's write-back ahead of its fetch
+  typedef struct {
+    bit         wb;
+    logic [1:0] slot;
+  } tag_request_t;
+
+  tag_request_t tag_order[$];
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      tag_order.delete();
+    end else begin
+      if (dut.u_fill.treq_push && !(dut.u_fill.treq_wb && dut.u_fill.readout_flush)) begin
+        if (tag_order.size() == 0) begin
+          fail("tag-line request with no slot allocated");
+        end else begin
+          if (tag_order[0].wb != dut.u_fill.treq_wb || tag_order[0].slot != dut.u_fill.treq_slot) begin
+            fail($sformatf("tag-line request %s of slot %0d, expected %s of slot %0d",
+                           dut.u_fill.treq_wb ? "write-back" : "fetch", dut.u_fill.treq_slot,
+                           tag_order[0].wb ? "write-back" : "fetch", tag_order[0].slot));
+          end
+          void'(tag_order.pop_front());
+        end
+      end
+      if (dut.u_fill.evict) begin
+        if (dut.u_fill.victim_dirty) begin
+          tag_order.push_back('{1'b1, dut.u_fill.free_slot});
+        end
+        tag_order.push_back('{1'b0, dut.u_fill.free_slot});
+      end
+    end
+  end
+
   task automatic expect_seen(input string what, input int count);
     if (count == 0) begin
       fail($sformatf("the cases never reached: %s", what));
@@ -1233,6 +1266,198 @@ module cache_tb;
     end_case("drain_and_flush");
   endtask
 
+  function automatic int id_of(input logic [1:0] kind, input logic [39:0] addr);
+    for (int id = 0; id < 64; id++) begin
+      if (pending[id] && records[id].kind == kind && records[id].addr == addr) begin
+        return id;
+      end
+    end
+    return -1;
+  endfunction
+
+  // a dirty line is evicted and checked again at once: its new fill must fetch it only after
+  // its write-back, although that miss comes while the read-out is still ahead
+  task automatic case_refetch_behind_writeback();
+    int early;
+    begin_case("refetch_behind_writeback");
+    early = 0;
+    for (int variant = 0; variant < 8; variant++) begin
+      logic [28:0] victim;
+      logic [28:0] newcomer;
+      logic [39:0] addr;
+      logic [3:0]  color;
+      bit          dirty_pick;
+      bit          missed_early;
+      int          waited;
+
+      victim = region_in_set(32 + variant, 0);
+      newcomer = region_in_set(32 + variant, 4);
+      addr = address(victim, 5'd3);
+      color = ~color_of(addr);
+      send(STORE, addr, color);
+      settle("refetch_behind_writeback store");
+      for (int w = 1; w < 4; w++) begin
+        send(READ, address(region_in_set(32 + variant, w), 5'd0), 4'h0);
+      end
+      settle("refetch_behind_writeback fill");
+
+      // way 0 holds the dirty line and is the oldest, so the newcomer evicts it
+      mreq_ready_pct = (variant < 4) ? 100 : 30;
+      send(READ, address(newcomer, 5'd0), 4'h0);
+      send(variant[0] ? READ : WRITE, addr, color, variant / 2);
+      dirty_pick = 1'b0;
+      missed_early = 1'b0;
+      waited = 0;
+      while (fetch_count(victim) < 2 && waited < 2000) begin
+        @(negedge clk);
+        waited++;
+        if (dut.u_fill.evict && dut.u_fill.line == newcomer && dut.u_fill.victim_dirty) begin
+          dirty_pick = 1'b1;
+        end
+        if (dut.u_fill.evict && dut.u_fill.line == victim && dirty_pick && writeback_count(victim) == 0) begin
+          missed_early = 1'b1;
+        end
+        if (fetch_count(victim) == 2 && writeback_count(victim) == 0) begin
+          fail($sformatf("region %h fetched again ahead of its write-back", victim));
+        end
+      end
+      settle("refetch_behind_writeback");
+      mreq_ready_pct = 100;
+      if (writeback_count(victim) != 1 || fetch_count(victim) != 2) begin
+        fail($sformatf("region %h written back %0d times and fetched %0d times", victim,
+                       writeback_count(victim), fetch_count(victim)));
+      end
+      check_memory(victim);
+      early += int'(missed_early);
+    end
+    if (early == 0) begin
+      fail("no check of a dirty victim's line missed before its write-back was requested");
+    end
+    end_case("refetch_behind_writeback");
+  endtask
+
+  // with every slot busy, a tag store and a write to one line wait in the retry list; the store
+  // refetches the line, and the write is held by a full write queue and let go at a range of
+  // points around that fill, yet must still be checked after the store
+  task automatic case_retry_behind_store();
+    int reached;
+    begin_case("retry_behind_store");
+    reached = 0;
+    for (int delay = 0; delay < 20; delay++) begin
+      logic [28:0] resident;
+      logic [28:0] first;
+      logic [28:0] second;
+      logic [39:0] target;
+      logic [3:0]  color;
+      int          store_id;
+      int          write_id;
+      bit          store_retried;
+      bit          write_retried;
+      int          fetch_cycle;
+      int          fill_cycle;
+      bit          filled_ahead;
+      int          store_capture;
+      int          write_capture;
+      int          write_replays;
+      bit          store_first;
+      int          waited;
+
+      resident = region_in_set(4, delay);
+      first = region_in_set(5, delay);
+      second = region_in_set(6, delay);
+      target = address(second, 5'd7);
+      color = ~color_of(target);
+      send(READ, address(resident, 5'd0), 4'h0);
+      settle("retry_behind_store resident");
+
+      // seven entries of the write queue held, so that one write can replay and the next cannot
+      @(negedge clk);
+      wq_pop_pct = 0;
+      for (int k = 1; k < 8; k++) begin
+        send(WRITE, address(resident, 5'(k)), color_of(address(resident, 5'(k))), 0, 1'b1);
+      end
+
+      // three slots held by slow fetches
+      latency_min = 200;
+      latency_max = 200;
+      send(READ, address(region_in_set(28, delay), 5'd0), 4'h0);
+      send(READ, address(region_in_set(29, delay), 5'd0), 4'h0);
+      send(READ, address(region_in_set(49, delay), 5'd0), 4'h0);
+      waited = 0;
+      while (fetch_count(region_in_set(49, delay)) == 0 && waited < 500) begin
+        tick();
+        waited++;
+      end
+      latency_min = 12;
+      latency_max = 12;
+
+      send(WRITE, address(first, 5'd2), color_of(address(first, 5'd2)));
+      send(STORE, target, color);
+      send(WRITE, target, color);
+      store_id = -1;
+      write_id = -1;
+      store_retried = 1'b0;
+      write_retried = 1'b0;
+      fetch_cycle = -1;
+      fill_cycle = -1;
+      filled_ahead = 1'b0;
+      store_capture = -1;
+      write_capture = -1;
+      write_replays = 0;
+      waited = 0;
+      while ((write_id < 0 || !records[write_id].judged) && waited < 3000) begin
+        @(negedge clk);
+        waited++;
+        if (store_id < 0) begin
+          store_id = id_of(STORE, target);
+        end
+        if (write_id < 0) begin
+          write_id = id_of(WRITE, target);
+        end
+        if (dut.u_fill.s1_miss && dut.u_fill.target == 3'd4) begin
+          store_retried |= (store_id >= 0 && dut.u_fill.s1_id == 6'(store_id));
+          write_retried |= (write_id >= 0 && dut.u_fill.s1_id == 6'(write_id));
+        end
+        if (fetch_cycle < 0 && fetch_count(second) > 0) begin
+          fetch_cycle = cycle;
+        end
+        if (fill_cycle < 0 && dut.u_lookup.fill_last && {dut.fill_tag, dut.s0_addr[16:11]} == second) begin
+          fill_cycle = cycle;
+          filled_ahead = store_retried && write_retried && write_replays == 0;
+        end
+        if (dut.s0_lookup && store_id >= 0 && dut.s0_id == 6'(store_id)) begin
+          store_capture = cycle;
+        end
+        if (dut.s0_lookup && write_id >= 0 && dut.s0_id == 6'(write_id)) begin
+          write_capture = cycle;
+          write_replays += int'(write_retried);
+        end
+        // one entry frees a set time after the refetch is requested
+        wq_pop_pct = (fetch_cycle >= 0 && cycle == fetch_cycle + delay) ? 100 : 0;
+      end
+      store_first = store_id >= 0 && !pending[store_id];
+      wq_pop_pct = 100;
+      latency_min = 4;
+      latency_max = 12;
+      settle("retry_behind_store");
+
+      if (!store_retried || !write_retried) begin
+        fail($sformatf("delay %0d: the tag store and the write did not both go to the retry list", delay));
+      end
+      if (fetch_count(second) != 1) begin
+        fail($sformatf("delay %0d: region %h fetched %0d times", delay, second, fetch_count(second)));
+      end
+      if (write_capture <= store_capture || !store_first) begin
+        fail($sformatf("delay %0d: the write was checked ahead of the tag store", delay));
+      end
+      reached += int'(filled_ahead);
+    end
+    if (reached == 0) begin
+      fail("the refetched line never filled while the write waited in the retry list");
+    end
+    end_case("retry_behind_store");
+  endtask
+
   task automatic case_dropped_requests();
     logic [39:0] addr;
     begin_case("dropped_requests");
@@ -1374,6 +1599,8 @@ module cache_tb;
     case_store_pairs();
     case_replay_order();
     case_replayed_writes();
+    case_refetch_behind_writeback();
+    case_retry_behind_store();
     case_dropped_requests();
     case_disabled_realm();
     case_realm_change();
