@@ -2,8 +2,8 @@ Design review
 =============
 
 The plan was reviewed before design work by reviewers who worked concrete
-cases through it. A second reading of the plan added cases D1 to D6, and
-writing the specification added E1. Each row gives the failing case, its
+cases through it. A second reading of the plan added cases D1 to D6,
+writing the specification added E1, and the protocol models added M1 and M2. Each row gives the failing case, its
 severity, the fix, and the test or run that covers it. Bench runs are named by
 their plusargs (``+test=NAME``) and protocol models by their file under
 ``model/murphi``.
@@ -140,3 +140,18 @@ their plusargs (``+test=NAME``) and protocol models by their file under
      - high
      - The victim choice excludes the way of a tag store at its write stage.
      - ``lookup_pipeline.m``; ``+test=tagstore``
+   * - M1
+     - A check of a line right behind the miss that evicts that line as a
+       dirty victim misses, takes another slot and fetches the line before
+       its write-back is requested, so it reads stale tags.
+     - high
+     - A fetch waits for every write-back of its tag line, and tag requests
+       leave in slot allocation order.
+     - ``tag_protocol.m``; unit bench case ``case_refetch_behind_writeback``
+   * - M2
+     - A retry replay lands while a slot's own waiting requests still
+       replay, so a write from the retry list is checked before an older tag
+       store to its line.
+     - high
+     - No retry replay is scheduled while a slot is filling or replaying.
+     - ``lookup_pipeline.m``; unit bench case ``case_retry_behind_store``
