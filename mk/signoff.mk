@@ -8,7 +8,7 @@ FAST_CELL_LIBS = $(subst _SS_,_FF_,$(SLOW_CELL_LIBS))
 SDC_SHIFT     ?= constraints/tce_shift.sdc
 
 # each step runs on its own, and a failing one does not stop the next
-CI_STEPS ?= signoff-front model-test setup synth floorplan place signoff-early check-floorplan check-placed eqcheck check-withdrawn check-faults
+CI_STEPS ?= signoff-front model-test unit setup synth floorplan place signoff-early check-floorplan check-placed eqcheck check-withdrawn check-faults
 
 .PHONY: ci signoff-front signoff-early check-floorplan check-placed check-withdrawn check-faults
 
