@@ -52,7 +52,7 @@ SETUP_KEY     := $(shell $(PYTHON) scripts/setup_platform.py --digest)
 SYNTH_KEY     := $(call hash_of,$(RTL_SOURCES) $(SDC_FUNC) tools/synth.tcl tools/tools.mk,\
                    $(SETUP_KEY) $(TOOL_VERSIONS) $(RTL_SOURCES) $(SLOW_CELL_LIBS) $(MACRO_LIBS) $(DONT_USE) $(SLVT_MAX_PCT))
 FLOORPLAN_KEY := $(call hash_of,flow/config.mk flow/floorplan.tcl flow/scan_cells.tcl \
-                   flow/scan_swap.tcl flow/macros.tcl flow/regions.tcl flow/pdn.tcl,$(SYNTH_KEY))
+                   flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl,$(SYNTH_KEY))
 PLACE_KEY     := $(call hash_of,flow/scan_stitch.tcl flow/pins.tcl flow/place_repair.tcl flow/place_report.tcl,$(FLOORPLAN_KEY))
 LAYOUT_COMMON := flow/modes.tcl flow/stage_report.tcl $(SDC_FUNC) constraints/tce_shift.sdc
 CTS_KEY       := $(call hash_of,flow/cts.tcl flow/post_cts.tcl $(LAYOUT_COMMON),$(PLACE_KEY))

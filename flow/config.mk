@@ -34,11 +34,11 @@ export TCE_ASPECT_RATIO       = 4
 export TCE_CORE_MARGIN        = 1.08
 export TCE_MIN_CHANNEL        = 6.0
 export TCE_NARROW_CHANNEL     = 10.0
-export TCE_REGION_DENSITY     = 0.5
+export TCE_PIN_ESCAPE         = 3.0
+export TCE_STACK_GAP          = 0.27
 export PRE_FLOORPLAN_TCL      = $(PROJECT_DIR)/flow/floorplan.tcl
 export POST_FLOORPLAN_TCL     = $(PROJECT_DIR)/flow/scan_swap.tcl
 export MACRO_PLACEMENT_TCL    = $(PROJECT_DIR)/flow/macros.tcl
-export POST_MACRO_PLACE_TCL   = $(PROJECT_DIR)/flow/regions.tcl
 export MACRO_ROWS_HALO_X      = 1.0
 export MACRO_ROWS_HALO_Y      = 1.0
 export PDN_TCL                = $(PROJECT_DIR)/flow/pdn.tcl
@@ -60,6 +60,7 @@ export PLACE_DENSITY          = 0.62
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_DETAIL_PLACE_TCL  = $(PROJECT_DIR)/flow/place_repair.tcl
+export TCE_PLACE_SETUP_MARGIN = 20
 
 # routing layers
 export MIN_ROUTING_LAYER     = M2
@@ -80,7 +81,11 @@ export PRE_CTS_TCL             = $(PROJECT_DIR)/flow/cts.tcl
 export POST_CTS_TCL            = $(PROJECT_DIR)/flow/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING  = 1
 export SETUP_SLACK_MARGIN      = 0
-export HOLD_SLACK_MARGIN       = 10
+
+# the constraints already carry 8 ps of hold uncertainty; two thirds of the hold ends are scan
+# shift paths between neighbouring flops, and a wider margin here buffered thousands of them
+# that meet at sign-off
+export HOLD_SLACK_MARGIN       = 2
 
 # global route
 # its repair after the route runs in both modes, as the one after the tree

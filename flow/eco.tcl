@@ -5,12 +5,12 @@ source $::env(PROJECT_DIR)/flow/stage_report.tcl
 load_design 5_3_fillcell.odb 5_1_grt.sdc
 load_modes
 
+# the file is read once for every scene: read by corner it reached the functional scenes alone,
+# and the shift scenes, timed without wires, showed 900 hold misses that were not there
 proc extracted_timing { spef } {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $spef
-  foreach corner { slow fast } {
-    read_spef -corner $corner $spef
-  }
+  read_spef $spef
 }
 
 proc failing_scenes { } {

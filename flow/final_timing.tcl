@@ -1,11 +1,9 @@
 source $::env(PROJECT_DIR)/flow/modes.tcl
 source $::env(PROJECT_DIR)/flow/stage_report.tcl
 
-# the stock report reads the SPEF once; each corner reads it here, in both modes
+# the constraints of both modes are read again, so the extracted file is read again for every scene
 load_modes
-foreach corner { slow fast } {
-  read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
-}
+read_spef $::env(RESULTS_DIR)/6_final.spef
 stage_report final
 
 set paths_file $::env(REPORTS_DIR)/6_final_paths.txt

@@ -72,7 +72,10 @@ puts [format "macros: row of %.2f um in a core of %.2f um, channels of %.2f um" 
   $macro_row [expr { $core_urx - $core_llx }] $channel]
 
 # placement, west to east against the south edge
-# the last channel takes the rounding so that the holding buffer ends flush with the east edge
+# the last channel takes the rounding so that the holding buffer ends flush with the east edge;
+# stacked macros stand a gap apart, because the lowest M4 pins of the address-tag macros lie on
+# their bottom edge and the router's access to them broke the spacing to the obstruction below
+set gap $::env(TCE_STACK_GAP)
 set x $core_llx
 set channels {}
 foreach pair $pairs {
@@ -82,7 +85,7 @@ foreach pair $pairs {
   set y $core_lly
   foreach name $west {
     place_macro -macro_name $name -location [list $x $y] -orientation MY
-    set y [expr { $y + [macro_height $name] }]
+    set y [expr { $y + [macro_height $name] + $gap }]
   }
   set channel_x [expr { $x + $west_width }]
   if { $pair eq [lindex $pairs end] } {
@@ -93,10 +96,10 @@ foreach pair $pairs {
   set y $core_lly
   foreach name $east {
     place_macro -macro_name $name -location [list $east_x $y] -orientation R0
-    set y [expr { $y + [macro_height $name] }]
+    set y [expr { $y + [macro_height $name] + $gap }]
   }
-  set height [expr { max([macro_height [lindex $west 0]] * [llength $west], \
-    [macro_height [lindex $east 0]] * [llength $east]) }]
+  set height [expr { max(([macro_height [lindex $west 0]] + $gap) * [llength $west], \
+    ([macro_height [lindex $east 0]] + $gap) * [llength $east]) - $gap }]
   lappend channels [list $channel_x $east_x $height]
   set x [expr { $east_x + $east_width }]
 }
@@ -118,6 +121,24 @@ foreach item $channels {
     [expr { round($x2 * $dbu) }] [expr { round(($core_lly + $height) * $dbu) }]]
   $blockage setSoft
   puts [format "macros: soft blockage over the %.2f um channel at x %.2f" [expr { $x2 - $x1 }] $x1]
+}
+
+# pin escapes
+# in a wide channel a strip along each pin edge stays free of logic in global placement, because
+# the global router overflowed there on the macros' M4 pin exits once the channel filled up
+set escape $::env(TCE_PIN_ESCAPE)
+foreach item $channels {
+  lassign $item x1 x2 height
+  if { $x2 - $x1 < $::env(TCE_NARROW_CHANNEL) } {
+    continue
+  }
+  foreach { from to } [list $x1 [expr { $x1 + $escape }] [expr { $x2 - $escape }] $x2] {
+    set blockage [odb::dbBlockage_create $block \
+      [expr { round($from * $dbu) }] [expr { round($core_lly * $dbu) }] \
+      [expr { round($to * $dbu) }] [expr { round(($core_lly + $height) * $dbu) }]]
+    $blockage setSoft
+  }
+  puts [format "macros: %.2f um pin escapes in the %.2f um channel at x %.2f" $escape [expr { $x2 - $x1 }] $x1]
 }
 
 foreach name $all_macros {

@@ -1,7 +1,9 @@
 # setup repair before the tree
-# the clock is still ideal here, so hold is left for after clock tree synthesis
+# the clock is still ideal here, so hold is left for after clock tree synthesis; the margin is
+# the skew that the tree later adds to the paths from the tag macros into the fill control,
+# which the repairs after the tree and after global routing could no longer recover
 estimate_parasitics -placement
-repair_timing -setup -repair_tns 100 -verbose
+repair_timing -setup -setup_margin $::env(TCE_PLACE_SETUP_MARGIN) -repair_tns 100 -verbose
 detailed_placement
 optimize_mirroring
 utl::info FLW 12 "Placement violations [check_placement -verbose]."

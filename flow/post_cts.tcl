@@ -67,7 +67,8 @@ while { [llength $front] } {
 # SRAM clock pins
 # each macro gets a buffer of its own beside its clock pin, a twin of the nearest leaf buffer on
 # the same parent net, so the macro is clocked with the flops around it; a macro clock pin loads
-# 25 fF, which on a shared leaf pushed the slew of its flops to 185 ps
+# 25 fF, which on a shared leaf pushed the slew of its flops to 185 ps, and behind the weakest
+# buffer of the list its own slew reached 121 ps, so that size is replaced by the next
 set macro_pins [dict create]
 foreach pin $::tce_sram_clock_pins {
   lassign $pin inst_name pin_name
@@ -93,8 +94,12 @@ dict for { inst_name pin_names } $macro_pins {
     }
   }
   set parent [[$nearest findITerm A] getNet]
+  set master [$nearest getMaster]
+  if { [$master getName] eq [lindex $::env(TCE_CLOCK_BUFFERS) end] } {
+    set master [[ord::get_db] findMaster [lindex $::env(TCE_CLOCK_BUFFERS) end-1]]
+  }
   set name clk_macro_[regsub -all {[^A-Za-z0-9]+} [regsub {\.u_macro$} $inst_name ""] _]
-  set buffer [odb::dbInst_create $block [$nearest getMaster] $name]
+  set buffer [odb::dbInst_create $block $master $name]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   set net [odb::dbNet_create $block ${name}_net]
@@ -104,7 +109,7 @@ dict for { inst_name pin_names } $macro_pins {
   foreach pin_name $pin_names {
     [$inst findITerm $pin_name] connect $net
   }
-  puts [format "post_cts: %s (%s) clocks %s beside %s, %.1f um from it" $name [[$nearest getMaster] getName] \
+  puts [format "post_cts: %s (%s) clocks %s beside %s, %.1f um from it" $name [$master getName] \
     $inst_name [$nearest getName] [expr { double($distance) / $dbu }]]
 }
 detailed_placement

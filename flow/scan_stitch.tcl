@@ -31,6 +31,38 @@ for { set chain 0 } { $chain < $chains } { incr chain } {
   lappend ordered $members
 }
 
+# chain heads
+# a chain starts on a flop of the core clock; a register-port flop first in its chain is clocked
+# behind the test clock mux, so in shift mode it missed hold from scan_in by 30 ps, and the
+# buffers that would mend that broke the functional bound on the same input
+proc behind_clock_mux { inst } {
+  set net [[$inst findITerm CLK] getNet]
+  if { $net eq "NULL" } {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return [expr { ![string match ICG* [[[$iterm getInst] getMaster] getName]] }]
+    }
+  }
+  return 0
+}
+
+set heads {}
+foreach members $ordered {
+  set index 0
+  while { $index < [llength $members] && [behind_clock_mux [lindex $members $index]] } {
+    incr index
+  }
+  if { $index > 0 && $index < [llength $members] } {
+    set head [lindex $members $index]
+    set members [linsert [lreplace $members $index $index] 0 $head]
+    puts "scan_stitch: [$head getName] heads its chain ahead of $index register-port flops"
+  }
+  lappend heads $members
+}
+set ordered $heads
+
 proc port_net { bterm name } {
   set net [$bterm getNet]
   if { $net eq "NULL" } {
