@@ -44,6 +44,7 @@ PNR_DEF = $(PNR_TOOL) -threads $(PNR_THREADS) -no_init -exit flow/write_def.tcl
 # the checker refuses paths through links and inputs in its own folder, so it runs in the
 # real build folder with its inputs one level down; the scan outputs leave both designs
 EQ_THREADS = 8
+EQ_LAYOUT ?= $(RESULTS)/3_place.odb
 EQ_DIR     = $(shell mkdir -p $(BUILD) && cd $(BUILD) && pwd -P)/eq
 EQ_LIBERTY = $(subst $(eval) ,$(comma) ,$(foreach lib,$(SLOW_CELL_LIBS) $(MACRO_LIBS),'$(abspath $(lib))'))
 comma := ,
@@ -52,7 +53,7 @@ EQ_RUN = rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in && \
   $(SYNTH_TOOL) ref --top $(TOP) $(foreach lib,$(SLOW_CELL_LIBS) $(MACRO_LIBS),--lib $(abspath $(lib))) \
     --remove-port scan_out --findings $(EQ_DIR)/in/findings.txt -o $(EQ_DIR)/in/ref.v $(RTL_SOURCES) \
     > $(EQ_DIR)/ref.log 2>&1 && \
-  EQ_LAYOUT_ODB=$(RESULTS)/3_place.odb EQ_NETLIST=$(EQ_DIR)/in/net.v \
+  EQ_LAYOUT_ODB=$(EQ_LAYOUT) EQ_NETLIST=$(EQ_DIR)/in/net.v \
     $(PNR_TOOL) -threads $(PNR_THREADS) -no_init -exit tools/eqcheck/netlist.tcl > $(EQ_DIR)/netlist.log 2>&1 && \
   cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages && \
   sed -e "s|@TOP@|$(TOP)|g" -e "s|@LIBERTY@|$(EQ_LIBERTY)|" -e "s|@THREADS@|$(EQ_THREADS)|" \
