@@ -8,15 +8,16 @@ FAST_CELL_LIBS = $(subst _SS_,_FF_,$(SLOW_CELL_LIBS))
 SDC_SHIFT     ?= constraints/tce_shift.sdc
 
 # each step runs on its own, and a failing one does not stop the next
-CI_STEPS ?= signoff-front model-test unit setup synth floorplan place signoff-early check-floorplan check-placed eqcheck check-withdrawn check-faults
+CI_STEPS ?= signoff-front model-test unit setup synth floorplan place signoff-early check-floorplan check-placed \
+  route eco final check-routed eqcheck-final check-withdrawn check-faults
 
-.PHONY: ci signoff-front signoff-early check-floorplan check-placed check-withdrawn check-faults
+.PHONY: ci signoff-front signoff-early check-floorplan check-placed check-routed eqcheck-final check-withdrawn check-faults
 
 ci:
 	$(PYTHON) scripts/ci_steps.py --make "$(MAKE)" --logs $(CHECK_DIR)/ci $(CI_STEPS)
 
 signoff-front:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_THREADS) --out $(CHECK_DIR)/front
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_THREADS) --out $(CHECK_DIR)/front
 
 signoff-early:
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j $(SIGNOFF_THREADS) --out $(CHECK_DIR)/early
@@ -42,3 +43,10 @@ check-faults:
 	  --placed-check --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
 	  --slow-libs $(SLOW_CELL_LIBS) $(MACRO_LIBS) --fast-libs $(FAST_CELL_LIBS) $(MACRO_LIBS) \
 	  --rc $(PLATFORM_DIR)/setRC.tcl --mode func $(SDC_FUNC) --threads $(SIGNOFF_THREADS)
+
+# the routed layout: no router violation, and slack with extracted parasitics in every scene
+check-routed:
+	$(PYTHON) scripts/check_routed.py --route-log $(LOGS)/5_2_route.log --final-log $(LOGS)/6_report.log
+
+eqcheck-final:
+	$(MAKE) --no-print-directory eqcheck EQ_LAYOUT=$(abspath $(RESULTS))/6_final.odb
