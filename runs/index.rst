@@ -20,10 +20,17 @@ r04    7757617     reset bypass built from kit     placement  +16.0    0.0      
                    cells
 r05    09c7afe     clock tree, hold repair,        global     -34.9    -228.3  +10.0 49,554        87,471
                    global route                    route
+r06    d12cb3f     no fill region, pin-side        final      +20.8    0.0     +3.3  26             88,292      12,075
+                   blockages, shift timed with
+                   wires, ECO and GDS
 =====  ==========  ==============================  =========  =======  ======  ====  ========  ===  ==========  ======
 
-Run r05 is timed with propagated clocks after the tree and repair, so its
-slack is not comparable with the placement runs before it.
+Runs r05 and r06 are timed with propagated clocks after the tree and repair,
+so their slack is not comparable with the placement runs before them. The
+figures of r06 are the sign-off command's, on the final layout with extracted
+parasitics, and its overflow is that of global routing before detailed
+routing cleared it.
 
 Records: the first placement and the round-unit decision (``r01_r03_round_unit``),
-the first clock tree and global route (``r05_global_route``).
+the first clock tree and global route (``r05_global_route``), and the first
+routed layout (``r06_routed``).
