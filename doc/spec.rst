@@ -442,3 +442,68 @@ word per way, fills and read-outs of two cycles instead of four, a write queue
 of one entry, writes and tag stores only, one stored color, an abstract memory
 side with unbounded latency, and the bypass of the valid, dirty and
 pseudo-LRU bits as its net effect.
+
+Floorplan
+---------
+
+The block is a 4:1 strip. Its core is sized from the scan netlist, with each
+flip-flop counted at its scan twin, so that standard cells and macros fill 63%
+of it at the start.
+
+  core area = (standard-cell area of the scan netlist + 9,783 um2) / 0.63
+
+  width = sqrt(4 x core area), height = width / 4
+
+The scan netlist of run r04 came to 10,826 um2 of standard cells, which gives
+a core of 361.7 x 90.5 um inside a 1.08 um margin. The outline is fixed from
+these figures at RTL freeze.
+
+The macros stand against the south edge, in the order of the data flow from
+west to east:
+
+==================  ===============================================================
+Group               Placement
+==================  ===============================================================
+key macros          a facing pair at the west end, beside the register port
+pending table,      the pending table faces the four address-tag macros, which are
+address tags        stacked with a 0.27 um gap so that their lowest pins do not meet
+tag data            four facing pairs, way 0 in the west
+holding buffer      a facing pair at the east end, under the ``n_rd`` and above the
+                    ``s_mrd`` pins
+==================  ===============================================================
+
+Every shape has its pins on one vertical edge on M4, so the west member of a
+pair is mirrored (MY) and the east member upright (R0), and each pair shares
+one channel for its pins. The backs of neighbouring pairs abut, and the free
+width is shared equally between the seven channels. Soft placement blockages
+3 um wide run along every macro pin edge to keep room for the pins' wires,
+and macros keep a 1 um halo.
+
+The logic fills the north band. The placer puts the register port at the west
+edge, the ingress, lookup and fill logic above the tag data, and the round
+units toward the east. An early placement region that held the fill slots'
+line buffers over the middle of the tag data made 3,814 nets cross its east
+edge and overflowed global routing (run r05), so the fill logic is placed
+freely and settles between the tag data and the ``s_mrd`` pins.
+
+Pins sit on the edge of their prefix. On the north edge the request pins are
+at the west, ``clk`` and ``rst_n`` at the middle, and the write-tweak and
+read-return pins at the east, above the holding buffer. On the south edge the
+memory requests are at the west, the write data in the middle and the returns
+at the east. The register port, scan and ``test_mode`` pins are on the west
+edge.
+
+Power grid and clock
+--------------------
+
+The grid has M1 and M2 rails, M5 and M6 straps over logic and macros, M7
+straps that carry the vias from M6 up, and an M8 and M9 mesh that carries the
+supply pins. The SRAMs' supply pins on M4 are joined by a macro grid.
+
+The clock enters at the middle of the north edge. A hand-placed trunk of a
+BUFx16f root and BUFx12f buffers runs along the long axis to four taps, and
+the tree builder balances every register under it with a skew bound of 40 ps.
+The macros' clock pins are taken off the clock before the tree is built and
+each hangs on its own buffer beside the nearest leaf buffer afterwards, so
+the macros are clocked by the register tree and not by a separate one. The
+register-port half gets its own small tree behind the test clock mux.
