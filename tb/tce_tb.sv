@@ -158,6 +158,7 @@ module tce_tb;
   // results
 
   int cycle = 0;
+  int max_cycles = 100000;
   int errors = 0;
   string first_error = "";
   string test_name = "workload";
@@ -270,6 +271,7 @@ module tce_tb;
   logic [511:0] arch [logic [28:0]];
   bit region_ref [logic [28:0]];
   bit region_filled [logic [28:0]];
+  bit region_resident [logic [28:0]];
   logic [28:0] set_owner [64];
   bit set_owned [64];
   bit set_multi [64];
@@ -322,10 +324,20 @@ module tce_tb;
     arch.delete();
     region_ref.delete();
     region_filled.delete();
+    region_resident.delete();
     for (int s = 0; s < 64; s++) begin
       set_owned[s] = 1'b0;
       set_multi[s] = 1'b0;
     end
+  endfunction
+
+  function automatic void forget_residents(input int set);
+    logic [28:0] gone [$];
+    foreach (region_resident[region])
+      if (int'(region[5:0]) == set)
+        gone.push_back(region);
+    foreach (gone[i])
+      region_resident.delete(gone[i]);
   endfunction
 
   // expected outcome of a request under the configuration in force or the new one
@@ -667,8 +679,13 @@ module tce_tb;
     serial_count++;
 
     // a hit is certain where the region is the only one of its set since the
-    // cache was last emptied and its tag line has been used
+    // cache was last emptied and its tag line has been used, or where a test
+    // has placed it in the cache and no other region of its set came since
     p_pinned[id] = set_owned[set] && !set_multi[set] && set_owner[set] == region && region_filled.exists(region);
+    if (region_resident.exists(region))
+      p_pinned[id] = region_filled.exists(region);
+    else
+      forget_residents(set);
     if (!set_owned[set]) begin
       set_owned[set] = 1'b1;
       set_owner[set] = region;
@@ -1575,6 +1592,13 @@ module tce_tb;
     if (reg_reset_count != reg_mark)
       return;
     reg_req = 1'b0;
+
+    // The host may change its inputs once reg_req is low, so they are inverted here to show any
+    // sample that the block takes after the request has fallen.
+    reg_write = ~reg_write;
+    reg_addr = ~reg_addr;
+    reg_wdata = ~reg_wdata;
+
     waited = 0;
     forever begin
       @(posedge reg_clk);
@@ -1898,6 +1922,40 @@ module tce_tb;
       fail("no write hit in the hot region was measured");
     else
       $display("FIGURE write_hit_latency %0d", hit_latency_max);
+
+    // every S-box lane of the key steps in round units 2 to 4
+    max_cycles = 200000;
+    set_enables(realm_en | (64'd1 << 62));
+    sweep_key_steps(6, 62);
+  endtask
+
+  // Byte k of the last words of round keys first to first + 3 is v + k, so over the 256 keys every
+  // byte value passes every S-box lane of the key steps that take those round keys. A few reads and
+  // writes of the hot regions are tweaked under each key.
+  task automatic sweep_key_steps(input int first, input int realm);
+    logic [127:0] words;
+    logic [127:0] key;
+    logic [1407:0] schedule;
+    reg_wr(REG_KEY_REALM, 32'(realm));
+    for (int v = 0; v < 256; v++) begin
+      for (int k = 0; k < 16; k++)
+        words[127 - 8 * k -: 8] = 8'(v + k);
+      key = key_for_last_words(first, words);
+      schedule = expand_key(key);
+      for (int j = 0; j < 4; j++)
+        if (schedule[128 * (first + j) +: 32] !== words[127 - 32 * j -: 32])
+          fail($sformatf("key %032h does not give round key %0d the last word %08h", key, first + j,
+                         words[127 - 32 * j -: 32]));
+      reg_wr(REG_KEY0, key[31:0]);
+      reg_wr(REG_KEY1, key[63:32]);
+      reg_wr(REG_KEY2, key[95:64]);
+      wait_idle();
+      reg_wr(REG_KEY3, key[127:96]);
+      for (int i = 0; i < 6; i++)
+        send(i % 2 ? WRITE : READ, line_of(hot_regions[rnd() % hot_regions.size()], int'(rnd() % 32)),
+             realm, -1, 0);
+    end
+    wait_idle();
   endtask
 
   task automatic test_fips();
@@ -1917,6 +1975,12 @@ module tce_tb;
     g_match = 80;
     traffic(120);
     wait_idle();
+
+    // every S-box lane of the key steps at admission and in round units 0 to 3
+    max_cycles = 300000;
+    set_enables(realm_en | (64'd1 << 45));
+    sweep_key_steps(0, 45);
+    sweep_key_steps(4, 45);
     if (realm_key[5] !== key)
       fail("the FIPS 197 key is not the key in force for realm 5");
   endtask
@@ -1971,12 +2035,44 @@ module tce_tb;
     flush_check();
   endtask
 
+  // four tag lines filled one after another into an empty set
+  task automatic fill_set(input int set, output logic [28:0] regions [4]);
+    for (int k = 0; k < 4; k++) begin
+      regions[k] = {POOL_HIGH + 23'h500 + 23'(k), 6'(set)};
+      send(READ, line_of(regions[k], k), 1, -1, 0);
+      wait_idle();
+    end
+  endtask
+
   task automatic test_tagstore();
     logic [28:0] region;
     logic [28:0] victim_set [$];
+    logic [28:0] store_regions [4];
+    logic [28:0] miss_regions [4];
     logic [33:0] line;
     int set;
     setup_realms();
+
+    // An empty set is filled with four tag lines, each miss right behind a tag store at its write
+    // in another set. This is repeated with each line of the store's set, so the store takes every
+    // way. The filled set then holds all four lines, so writes to them hit.
+    fill_set(24, store_regions);
+    foreach (store_regions[k])
+      region_resident[store_regions[k]] = 1'b1;
+    for (int way = 0; way < 4; way++) begin
+      for (int k = 0; k < 4; k++) begin
+        miss_regions[k] = {POOL_HIGH + 23'h500 + 23'(k), 6'(25 + way)};
+        send(STORE, line_of(store_regions[way], 4 * way + k), 1, int'(rnd() % 16), 0);
+        send(WRITE, line_of(miss_regions[k], k), 1, -1, 0);
+        wait_idle();
+      end
+      foreach (miss_regions[k])
+        region_resident[miss_regions[k]] = 1'b1;
+      foreach (miss_regions[k])
+        send(WRITE, line_of(miss_regions[k], 20 + k), 2, -1, 0);
+      wait_idle();
+    end
+
     use_hot(16);
     warm(hot_regions);
 
@@ -2075,9 +2171,22 @@ module tce_tb;
     flush_check();
   endtask
 
+  // realm 37 carries traffic, and realms 33 (enable, no key) and 50 (key, no enable) are disabled
+  task automatic setup_high_realms();
+    keys_used[37] = rnd128();
+    load_key(37, keys_used[37]);
+    keys_used[50] = rnd128();
+    load_key(50, keys_used[50]);
+    set_enables(realm_en | 64'h0000_0022_0000_0000);
+    traffic_realms.push_back(37);
+    disabled_realms.push_back(33);
+    disabled_realms.push_back(50);
+  endtask
+
   task automatic test_writes();
     logic [28:0] region;
     setup_realms();
+    setup_high_realms();
     use_hot(16);
     warm(hot_regions);
 
@@ -2110,6 +2219,7 @@ module tce_tb;
 
   task automatic test_reads();
     setup_realms();
+    setup_high_realms();
     use_hot(16);
     warm(hot_regions);
     g_read = 1000;
@@ -2153,6 +2263,18 @@ module tce_tb;
     mreq_ready_pct = 10;
     mwd_ready_pct = 10;
     traffic(150);
+    wait_idle();
+
+    // write-back data taken at once while the requests wait, with dirty victims back to back
+    mreq_ready_pct = 15;
+    mwd_ready_pct = 100;
+    rd_ready_pct = 100;
+    g_hot = 10;
+    g_pool = 90;
+    g_read = 300;
+    g_write = 300;
+    g_store = 400;
+    traffic(400);
     wait_idle();
     if (writeback_count == 0)
       fail("no dirty victim was written back");
@@ -2231,11 +2353,17 @@ module tce_tb;
     wait_cycles(100);
     set_enables(64'h0000_0000_0000_101e);
 
-    // a first key for realm 6 with traffic in it
+    // a first key for realm 6 with traffic in it, committed while a new base is staged, which
+    // must leave the base in force and the tag lines read from it
     traffic_realms.push_back(6);
     set_enables(64'h0000_0000_0000_105e);
+    reg_wr(REG_BASE_LO, 32'h0300_0000);
     wait_cycles(100);
     load_key(6, rnd128());
+    reg_check(REG_BASE_LO, base[31:0]);
+    reg_check(REG_BASE_HI, {30'd0, base[33:32]});
+    for (int i = 0; i < 8; i++)
+      send(READ, line_of(fresh_region(), i), 6, -1, 0);
 
     // carve-out base moved and moved back with traffic in flight
     old_base = base;
@@ -2298,6 +2426,7 @@ module tce_tb;
 
   task automatic test_core_reset();
     logic [31:0] data;
+    logic [31:0] written;
     bit done;
     int rise_cycle;
     rise_cycle = 0;
@@ -2373,6 +2502,25 @@ module tce_tb;
       wait_idle();
       load_key(1, keys_used[1]);
       set_enables(64'h0000_0000_0000_0002);
+    end
+
+    // a reset in each clk cycle of a register write, which may then be performed twice
+    for (int step = 0; step < 112; step++) begin
+      written = 32'(step + 1) << 16;
+      fork
+        host(1'b1, REG_REALM_EN_HI, written, data, done);
+        begin
+          reg_drive_point();
+          #(clk_period_ns * step + 0.102);
+          rst_n = 1'b0;
+          #(clk_period_ns * 8.0);
+          rst_n = 1'b1;
+        end
+      join
+      reg_rd(REG_REALM_EN_HI, data);
+      if (data !== 32'd0 && data !== written)
+        fail($sformatf("REALM_EN_HI reads %08h after a write of %08h crossed by a core reset", data, written));
+      realm_en = {data, 32'd0};
     end
 
     // a register access starting in the first reg_clk cycle after the reset
@@ -2640,7 +2788,6 @@ module tce_tb;
   endtask
 
   int seed = 1;
-  int max_cycles = 100000;
 
   initial begin
     for (int id = 0; id < 64; id++) begin

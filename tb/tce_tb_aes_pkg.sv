@@ -68,6 +68,31 @@ package tce_tb_aes_pkg;
     return schedule;
   endfunction
 
+  // The key whose round keys first to first + 3 end in the four words of last_words (round key
+  // first in bits [127:96]). The last words of consecutive round keys differ by a plain XOR, which
+  // fixes round key first + 3, and the expansion is then run backwards.
+  function automatic logic [127:0] key_for_last_words(input int first, input logic [127:0] last_words);
+    logic [31:0] x [4];
+    logic [31:0] w [4];
+    logic [7:0] rcon [11];
+    rcon[1] = 8'h01;
+    for (int r = 2; r <= 10; r++)
+      rcon[r] = xtime(rcon[r - 1]);
+    for (int j = 0; j < 4; j++)
+      x[j] = last_words[127 - 32 * j -: 32];
+    w[0] = x[0] ^ x[1] ^ x[2] ^ x[3];
+    w[1] = x[1] ^ x[3];
+    w[2] = x[2] ^ x[3];
+    w[3] = x[3];
+    for (int r = first + 3; r >= 1; r--) begin
+      w[3] = w[3] ^ w[2];
+      w[2] = w[2] ^ w[1];
+      w[1] = w[1] ^ w[0];
+      w[0] = w[0] ^ sub_word({w[3][23:0], w[3][31:24]}) ^ {rcon[r], 24'h000000};
+    end
+    return {w[0], w[1], w[2], w[3]};
+  endfunction
+
   function automatic logic [127:0] encrypt_expanded(input logic [1407:0] schedule, input logic [127:0] plaintext);
     logic [7:0] st [16];
     logic [7:0] sh [16];
