@@ -1,0 +1,78 @@
+Verification
+============
+
+The block is verified by a self-checking top-level testbench written from the
+interface specification, by a unit bench for each cluster, and by the
+reference and protocol models described in the specification. The testbench
+keeps the architectural granule tags of every line in acceptance order, an
+AES-128 model checked against the examples of the Advanced Encryption
+Standard (FIPS 197, Appendices B and C.1) and against the reference model's
+vectors, and a memory-controller model that returns beats out of order with
+bounded latency. Every verdict, tweak and data beat is checked, and so is
+every rule of the interface on order, IDs and resets.
+
+Testbench runs
+--------------
+
+===================  ======================================================================
+Run                  Contents
+===================  ======================================================================
+workload             sustained traffic at the limits of the interface section Throughput;
+                     prints ``cycles_per_line`` and ``write_hit_latency``; sweeps the key
+                     steps of the last round units after its figures are taken
+fips                 the FIPS 197 key through the tweak, and keys built backwards from
+                     chosen round keys so that every byte value passes every lane of the
+                     first key steps
+miss                 misses, fills, dirty write-backs, replays, joining a fill, more tag
+                     lines missing than there are fill slots
+tagstore             tag stores beside lookups and misses of the same set and word, the
+                     recolor 0xA to 0x5 with the neighbouring lines checked, back-to-back
+                     tag stores on one word, write hits around a dirty eviction, four tag
+                     lines filled into one set behind tag stores in other sets
+writes               back-to-back write hits and replayed writes, in realms below and
+                     above 31
+reads                read bursts, ready gaps, out-of-order and interleaved returns
+backpressure         random ``s_mreq_ready`` and ``s_mwd_ready``, then dirty victims back
+                     to back under a slow request channel
+regs                 every register, key and base changes in mid-traffic, realm enables,
+                     ID reuse and type 3
+core_reset           the core reset alone in mid-traffic at its minimum length, a register
+                     access during it, and a core reset at each step of a realm-enable
+                     write
+reg_reset            the register-port reset in each phase of an access and during a
+                     drain, both resets together, swept over one whole access
+random (two seeds)   a random mix with moderate back-pressure
+===================  ======================================================================
+
+All twelve runs pass in Verilator and in the project's simulator. The
+workload gives 2.000 cycles a line and a write-hit latency of 4 cycles.
+
+Mutants and coverage
+--------------------
+
+The mutation check of the sign-off command catches 26 of 30 mutants over all
+modules and 18 of 20 in control logic. Six survivors change nothing that the
+ports show while the matching valid is high, so no test of the interface can
+catch them:
+
+* the chip enable of a tag-data macro, of the low key macro and of a
+  holding-buffer bank stuck at 1, which adds reads in idle cycles whose data
+  no output uses while it is valid,
+* the flag that keeps a request's realm judgement for its replay stuck at 0,
+  which only enabled requests read, since a request in a disabled realm never
+  misses,
+* the flush-state term of the base switch stuck at 1, because the flush-done
+  pulse that it guards comes only in the flush state,
+* the flush flag of the write-back bookkeeping stuck at 0, because the flush
+  invalidates the whole cache and the next miss always has a clean victim.
+
+A coverage run of the sign-off command on the testbench reached 100% of the
+RTL's 945 lines and 436 branches before the last testbench changes. Coverage
+is not yet part of CI.
+
+Not yet run
+-----------
+
+Gate-level simulation by the sign-off command, a scan shift simulation through
+every chain, and a four-state simulation that shows no control output unknown
+after reset have not been run.
