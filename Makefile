@@ -74,7 +74,7 @@ define run_stage
 	fi
 endef
 
-.PHONY: setup synth floorplan place cts route eco final gds pictures eqcheck clean
+.PHONY: setup synth floorplan place cts route eco final gds pictures equivalence clean
 
 setup:
 	$(PYTHON) scripts/setup_platform.py --target $(PLATFORM_DIR)
@@ -139,7 +139,7 @@ pictures: place
 	    openroad -no_init -threads 4 -exit flow/picture.tcl >> $(FLOW_DIR)/pictures/picture.log 2>&1 && \
 	  ls -l $(FLOW_DIR)/pictures/tce_final.png; fi
 
-eqcheck: place
+equivalence: place
 	@$(EQ_RUN)
 
 clean:

@@ -9,9 +9,9 @@ SDC_SHIFT     ?= constraints/tce_shift.sdc
 
 # each step runs on its own, and a failing one does not stop the next
 CI_STEPS ?= signoff-front model-test unit setup synth floorplan place signoff-early check-floorplan check-placed \
-  route eco final check-routed eqcheck-final check-withdrawn check-faults
+  route eco final check-routed equivalence-final check-withdrawn check-faults
 
-.PHONY: ci signoff-front signoff-early check-floorplan check-placed check-routed eqcheck-final check-withdrawn check-faults
+.PHONY: ci signoff-front signoff-early check-floorplan check-placed check-routed equivalence-final check-withdrawn check-faults
 
 ci:
 	$(PYTHON) scripts/ci_steps.py --make "$(MAKE)" --logs $(CHECK_DIR)/ci $(CI_STEPS)
@@ -48,5 +48,5 @@ check-faults:
 check-routed:
 	$(PYTHON) scripts/check_routed.py --route-log $(LOGS)/5_2_route.log --final-log $(LOGS)/6_report.log
 
-eqcheck-final:
-	$(MAKE) --no-print-directory eqcheck EQ_LAYOUT=$(abspath $(RESULTS))/6_final.odb
+equivalence-final:
+	$(MAKE) --no-print-directory equivalence EQ_LAYOUT=$(abspath $(RESULTS))/6_final.odb
