@@ -110,14 +110,14 @@ store sets all four granule tags of its line to the pointer tag.
 Every accepted read and write gets exactly one verdict and one tweak. Every
 accepted tag store gets exactly one verdict and no tweak.
 
-============  =======  ==============================================================
-Verdict code  Name     Meaning
-============  =======  ==============================================================
-0             pass     all four granule tags equal the pointer tag
-1             mismatch at least one granule tag differs
-2             disabled the realm is not enabled, or has no key since the core reset
-3             stored   a tag store was performed
-============  =======  ==============================================================
+============  ========  ==============================================================
+Verdict code  Name      Meaning
+============  ========  ==============================================================
+0             pass      all four granule tags equal the pointer tag
+1             mismatch  at least one granule tag differs
+2             disabled  the realm is not enabled, or has no key since the core reset
+3             stored    a tag store was performed
+============  ========  ==============================================================
 
 A realm is enabled when its bit in ``REALM_EN`` is set and a key has been
 committed for it since the last core reset. In a disabled realm a read or write
@@ -197,13 +197,13 @@ Memory port
 
 The block sends three kinds of request on ``s_mreq``.
 
-=============  ============  =================  =====================================
-Kind           s_mreq_write  s_mreq_id          s_mreq_addr
-=============  ============  =================  =====================================
-data read      0             {0, request id}    address[39:6] of the read
-tag fetch      0             {1, 0000, slot}    carve-out base + address[39:11]
-tag write-back 1             {1, 000000}        carve-out base + the line's address[39:11]
-=============  ============  =================  =====================================
+==============  ============  =================  ==========================================
+Kind            s_mreq_write  s_mreq_id          s_mreq_addr
+==============  ============  =================  ==========================================
+data read       0             {0, request id}    address[39:6] of the read
+tag fetch       0             {1, 0000, slot}    carve-out base + address[39:11]
+tag write-back  1             {1, 000000}        carve-out base + the line's address[39:11]
+==============  ============  =================  ==========================================
 
 Every accepted read sends one data read, whatever its verdict. The tag line of
 an address is the 64-byte line at the carve-out base plus ``address[39:11]``.

@@ -13,24 +13,24 @@ specifies how the block is built.
 Units
 -----
 
-============  ============================================================================
-Module        Contents
-============  ============================================================================
-tce           ports, reset synchronizers, register clock mux, unit instances
-tce_cache     the lookup side: groups the six units below
-tce_ingress   request register, ID check, macro-cycle arbiter, ``n_req_ready``
-tce_pending   pending table (1R1W 64x64) and per-ID pending bits
-tce_tag_lookup address tags, tag data, valid and dirty bits, compare, pseudo-LRU,
-              tag-store merge and forwarding
-tce_tag_fill  four fill slots with line buffers, write-back buffer, victim read-out,
-              waiting lists and replay, retry list, flush for a base change
-tce_check     check lanes, verdict register, ``n_wv``, result array, write-queue push
-tce_mem_port  data-read queue, tag request queue, ``s_mreq`` arbiter, ``s_mwd``
-tce_tweak     write queue, read admission, key macros, round units, ``n_wt``
-tce_round_unit one AES round with its key step, iterated ceil(10/ROUND_UNITS) times
-tce_return    holding buffer, bank arbiter, release queue, output register, ``n_rd``
-tce_regs      register-port handshake, crossing to the core, register map, commits
-============  ============================================================================
+================  ============================================================================
+Module            Contents
+================  ============================================================================
+tce               ports, reset synchronizers, register clock mux, unit instances
+tce_cache         the lookup side: groups the six units below
+tce_ingress       request register, ID check, macro-cycle arbiter, ``n_req_ready``
+tce_pending       pending table (1R1W 64x64) and per-ID pending bits
+tce_tag_lookup    address tags, tag data, valid and dirty bits, compare, pseudo-LRU,
+                  tag-store merge and forwarding
+tce_tag_fill      four fill slots with line buffers, write-back buffer, victim read-out,
+                  waiting lists and replay, retry list, flush for a base change
+tce_check         check lanes, verdict register, ``n_wv``, result array, write-queue push
+tce_mem_port      data-read queue, tag request queue, ``s_mreq`` arbiter, ``s_mwd``
+tce_tweak         write queue, read admission, key macros, round units, ``n_wt``
+tce_round_unit    one AES round with its key step, iterated ceil(10/ROUND_UNITS) times
+tce_return        holding buffer, bank arbiter, release queue, output register, ``n_rd``
+tce_regs          register-port handshake, crossing to the core, register map, commits
+================  ============================================================================
 
 Wrappers stand between the logic and every macro or special cell.
 

@@ -7,23 +7,23 @@ setup uncertainty and 5% derates. Area is standard-cell area after placement
 (macros add 9,783 um2), blank where it was not recorded. Hold, overflow and DRC are blank where the run stopped
 before the stage that measures them.
 
-=====  ==========  ==============================  =========  =======  ======  ====  ========  ===  ==========  ======
-Run    Commit      Change                          Stage      WNS ps   TNS ps  Hold  Overflow  DRC  Cells       Area um2
-=====  ==========  ==============================  =========  =======  ======  ====  ========  ===  ==========  ======
-r01    1d26e03     first full-size placement,      placement  +6.7     0.0                          75,847
+=====  ==========  ==============================  ============  =======  =======  =======  ========  ====  =======  ========
+Run    Commit      Change                          Stage         WNS ps   TNS ps   Hold ps  Overflow  DRC   Cells    Area um2
+=====  ==========  ==============================  ============  =======  =======  =======  ========  ====  =======  ========
+r01    1d26e03     first full-size placement,      placement     +6.7     0.0                               75,847
                    half-round units, 10 release
                    slots
-r02    1d26e03     full-round units (experiment)   placement  -2.9     -2.9                         76,298      10,364
-r03    077e3d9     half-round units, 16 release    placement  +21.2    0.0                          77,415      11,191
+r02    1d26e03     full-round units (experiment)   placement     -2.9     -2.9                              76,298   10,364
+r03    077e3d9     half-round units, 16 release    placement     +21.2    0.0                               77,415   11,191
                    slots
-r04    7757617     reset bypass built from kit     placement  +16.0    0.0                          78,996      11,286
+r04    7757617     reset bypass built from kit     placement     +16.0    0.0                               78,996   11,286
                    cells
-r05    09c7afe     clock tree, hold repair,        global     -34.9    -228.3  +10.0 49,554        87,471
-                   global route                    route
-r06    d12cb3f     no fill region, pin-side        final      +20.8    0.0     +3.3  26             88,292      12,075
+r05    09c7afe     clock tree, hold repair,        global route  -34.9    -228.3   +10.0    49,554          87,471
+                   global route
+r06    d12cb3f     no fill region, pin-side        final         +20.8    0.0      +3.3     26        0     88,292   12,075
                    blockages, shift timed with
                    wires, ECO and GDS
-=====  ==========  ==============================  =========  =======  ======  ====  ========  ===  ==========  ======
+=====  ==========  ==============================  ============  =======  =======  =======  ========  ====  =======  ========
 
 Runs r05 and r06 are timed with propagated clocks after the tree and repair,
 so their slack is not comparable with the placement runs before them. The
