@@ -35,6 +35,27 @@ From the sign-off command (placement, routing, electrical, slack, clocks)::
   PASS  clocks       13 of 13 items passed, 1267 s
   figures: die_area_um2=33696 core_area_um2=32715 cell_area_um2=12075 wire_length_um=6.7038e+05 period_ns=0.69 setup_slack_ns=0.020754 hold_slack_ns=0.003302
 
+A second partial run on the same layout (size, structure, crossings, macros,
+grid, antenna, corners, parasitics, sdc, constrained, exceptions)::
+
+  PASS  size         2 of 2 items passed, 32 s
+  PASS  structure    7 of 7 items passed, 33 s
+  PASS  grid         7 of 7 items passed, 63 s
+  FAIL  crossings    6 of 8 items passed, 111 s
+  PASS  macros       19 of 19 items passed, 300 s
+  PASS  parasitics   3 of 3 items passed, 467 s
+  PASS  corners      11 of 11 items passed, 467 s
+  PASS  constrained  19 of 19 items passed, 1259 s
+  PASS  exceptions   3 of 3 items passed, 1259 s
+  PASS  sdc          21 of 21 items passed, 1260 s
+
+Antenna is not applicable, since the kit has no antenna rules. The crossing
+check failed because two scan chains end on register-port flops, whose
+outputs reach ``scan_out`` ports timed against ``clk``. Those outputs carry
+data only in test mode, where the register port runs on ``clk``, so they are
+now listed as a test-only crossing (commit b811aab), after which the crossing
+check passes 9 of 9 items on this layout.
+
 ==========================  ========  ========  ========  ======
 Slack (ps)                  SS        TT        FF
 ==========================  ========  ========  ========  ======
@@ -63,7 +84,7 @@ dont-use list bars, and re-stitching the chains by clock leaf after the tree
 are untried. The largest setup risk left is the clock gate of the fill
 buffers, whose enable comes from ``s_mrd_valid`` and which sits about 170 ps
 ahead of the mean register arrival. Not run: drc, lvs, power, IR drop,
-gate-level simulation, equivalence by the sign-off command and the rest of a
-whole sign-off run.
+gate-level simulation, the equivalence and RTL checks of the sign-off command,
+and a whole sign-off run.
 
 .. image:: pictures/r06_final.png
