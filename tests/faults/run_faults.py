@@ -136,6 +136,23 @@ def main():
                [sys.executable, "scripts/check_placed.py", "--def", str(overlapped), "--logs", str(out / "placed" / "logs"), *args.placed_check],
                [r"^FAIL  placed/macros .*1 illegal: .* overlaps "], report)
 
+    # routed check on a final report with a hold miss, and on a routing log without a count
+    routed = out / "routed"
+    routed.mkdir(exist_ok=True)
+    (routed / "route.log").write_text("[INFO DRT-0199]   Number of violations = 0.\n")
+    scenes = [("func", "slow", "20.4", "13.6"), ("func", "fast", "162.8", "-4.6"),
+              ("shift", "slow", "7116.5", "13.6"), ("shift", "fast", "7395.5", "4.6")]
+    (routed / "final.log").write_text("".join(
+        f"final: {mode:5} {corner} setup wns {setup:>7} tns       0.0  hold wns {hold:>7} tns       0.0 ps\n"
+        for mode, corner, setup, hold in scenes))
+    expect("routed check on a hold miss",
+           [sys.executable, "scripts/check_routed.py", "--route-log", str(routed / "route.log"), "--final-log", str(routed / "final.log")],
+           [r"^FAIL  routed/hold/func/fast\s+worst -4.6 ps"], report)
+    (routed / "empty.log").write_text("")
+    expect("routed check on a log without a count",
+           [sys.executable, "scripts/check_routed.py", "--route-log", str(routed / "empty.log"), "--final-log", str(routed / "final.log")],
+           [r"^FAIL  routed/drc\s+no violation count"], report)
+
     missed = [name for name, caught, _, _ in report if not caught]
     print(f"{len(report) - len(missed)} passed, {len(missed)} failed")
     return 1 if missed else 0
