@@ -69,3 +69,9 @@ max = 2.0
 [[goal]]
 figure = "bench_write_hit_latency"
 max = 5
+
+# outline fixed at RTL freeze: a 4:1 strip at 63% starting utilization,
+# core 361.692 x 90.450 um inside a 1.08 um margin, die 363.852 x 92.610 um
+[[goal]]
+figure = "die_area_um2"
+max = 33700
