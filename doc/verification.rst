@@ -110,3 +110,14 @@ not capture; and the reset run checks that outputs are known, not their
 values. The data outputs ``s_mreq_write`` and ``scan_out`` stay unknown after
 reset in functional mode, which the interface allows, since they are read
 only under ``s_mreq_valid`` and in test mode.
+
+Placement check
+---------------
+
+``make check-placed`` times the placed layout in both modes with parasitics
+estimated from placement. It judges setup at the slow corner, the macros
+(placed, inside the core, on the manufacturing grid and apart) and that every
+supply pin is on a supply net of its kind. Hold at the fast corner is printed
+as a figure and not judged, because hold with ideal clocks before the clock tree
+is not repaired by design. Hold is judged from the clock tree on, by the routed
+check (``make check-routed``), the final checks and the sign-off command.

@@ -64,10 +64,15 @@ check-final: final-figures
 
 # the whole sign-off, which holds the memory of the machine for its length, so it runs alone
 SIGNOFF_FULL_THREADS ?= 8
-SIGNOFF_RECORD       ?= --record
 
 signoff-full:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_FULL_THREADS) $(SIGNOFF_RECORD)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_FULL_THREADS)
+
+# the same run, rewriting runs/signoff.csv; only for a run accepted as the new baseline,
+# whose commit names that run, because the record check judges every other run against it
+.PHONY: signoff-record
+signoff-record:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_FULL_THREADS) --record
 
 # from a clean checkout to the GDS, then the command and the project's own checks, each on its own
 SIGNOFF_STEPS ?= setup synth floorplan place cts route eco final signoff-full check-floorplan check-placed \
@@ -76,3 +81,12 @@ SIGNOFF_STEPS ?= setup synth floorplan place cts route eco final signoff-full ch
 
 signoff:
 	$(PYTHON) scripts/ci_steps.py --make "$(MAKE)" --logs $(CHECK_DIR)/signoff $(SIGNOFF_STEPS)
+
+# the worst path of each group in the timing of a sign-off run's folder, for finding a cause
+SIGNOFF_OUT ?= $(BUILD)/signoff/tce
+
+.PHONY: worst-paths
+worst-paths:
+	$(PYTHON) scripts/worst_paths.py --run $(SIGNOFF_OUT) --sdc $(SDC_FUNC) \
+	  --slow-libs $(SLOW_CELL_LIBS) $(MACRO_LIBS) --fast-libs $(FAST_CELL_LIBS) $(MACRO_LIBS) \
+	  --threads $(SIGNOFF_THREADS) --logs $(CHECK_DIR)/worst_paths

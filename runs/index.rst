@@ -42,7 +42,7 @@ routing cleared it.
 
 Runs r07 to r10 are whole runs of the sign-off command. The figures of r08,
 which r09 and r10 repeated exactly, are in ``signoff.csv``, which ``signoff run --record`` writes (``make
-signoff-full``), and which a later whole run without ``--record`` is compared
+signoff-record``), and which a later whole run without ``--record`` is compared
 with.
 
 Records: the first placement and the round-unit decision (``r01_r03_round_unit``),

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Time a placed layout in every mode, setup at the slow corner and hold at the fast one, and check its macros and supplies."""
+"""Time a placed layout in every mode, setup at the slow corner with hold at the fast one as a figure, and check its macros and supplies."""
 
 import argparse
 import os
@@ -32,6 +32,7 @@ def main():
             return 1
 
     items = Items("placed")
+    figures = []
     args.logs.mkdir(parents=True, exist_ok=True)
     for index, (mode, sdc) in enumerate(args.mode):
         environment = dict(os.environ,
@@ -47,11 +48,17 @@ def main():
         wanted = {f"setup/{mode}", f"hold/{mode}"} | ({"macros", "supply"} if index == 0 else set())
         found = set()
         for _, name, passed, text in results:
-            if name in wanted:
+            if name == f"hold/{mode}" and not args.propagated:
+                # hold with ideal clocks is repaired only after the tree is built, so here it is a figure
+                figures.append(f"note  {'placed/' + name:32} {text}, with ideal clocks, not judged")
+                found.add(name)
+            elif name in wanted:
                 items.add(name, passed == "1", text)
                 found.add(name)
         if status != 0 or found != wanted:
             items.add(f"session/{mode}", False, f"the session ended with {status} and reported {len(found)} of {len(wanted)} results; see {log}")
+    for line in figures:
+        print(line)
     return items.conclude()
 
 

@@ -161,6 +161,37 @@ def main():
            [sys.executable, "scripts/check_routed.py", "--route-log", str(routed / "empty.log"), "--final-log", str(routed / "final.log")],
            [r"^FAIL  routed/drc\s+no violation count"], report)
 
+    # worst paths from a run folder whose setup report stops inside a path and whose hold report is missing
+    if args.placed_check:
+        def option_values(option):
+            words = args.placed_check[args.placed_check.index(option) + 1:]
+            return words[:next((index for index, word in enumerate(words) if word.startswith("--")), len(words))]
+        run_folder = out / "worst_paths" / "run"
+        (run_folder / "timing" / "func" / "SS").mkdir(parents=True, exist_ok=True)
+        (run_folder / "layout").mkdir(exist_ok=True)
+        (run_folder / "parasitics").mkdir(exist_ok=True)
+        for name in ("layout/final.odb", "parasitics/SS.spef", "parasitics/FF.spef"):
+            (run_folder / name).write_text("")
+        (run_folder / "report.json").write_text('{"figures": {"setup_slack_func_SS_ns": 0.0124, "hold_slack_func_FF_ns": 0.0036}}\n')
+        path = ("Startpoint: s_mrd_id[6] (input port clocked by clk)\n"
+                "Endpoint: u_cache.u_fill.g_buffer[0].g_half[0].u_gate.u_icg\n"
+                "Path Group: clk\nPath Type: max\n\n"
+                "Fanout       Cap      Slew     Delay      Time   Description\n"
+                "-------------------------------------------------------------------------------------\n"
+                "                              0.0000    0.0000   clock clk (rise edge)\n"
+                "                              0.2800    0.5947 v input external delay\n"
+                "     1    2.4005    0.0160    0.0042    0.5989 v s_mrd_id[6] (in)\n")
+        complete = path + ("                                        0.7786   data arrival time\n"
+                           "                                        0.7909   data required time\n"
+                           "                                       -0.7786   data arrival time\n"
+                           "                                        0.0124   slack (MET)\n\n\n")
+        (run_folder / "timing" / "func" / "SS" / "setup.rpt").write_text(complete + path)
+        expect("worst paths on a cut-off and a missing report",
+               [sys.executable, "scripts/worst_paths.py", "--run", str(run_folder), "--sdc", "constraints/tce_func.sdc",
+                "--slow-libs", *option_values("--slow-libs"), "--fast-libs", *option_values("--fast-libs"),
+                "--logs", str(out / "worst_paths" / "logs")],
+               [r"^FAIL  \S+/SS/setup.rpt ends inside a path", r"^FAIL  no file \S+/FF/hold.rpt"], report)
+
     # final figures with too many SLVT cells, a late clock and a core off the frozen outline
     final = out / "final"
     final.mkdir(exist_ok=True)
