@@ -10,7 +10,7 @@ set ::clock_tree_built 1
 read_sdc $::env(VIEWS_SDC)
 set_propagated_clock [all_clocks]
 
-write_timing_model -library_name tce_$::env(VIEWS_CORNER) $::env(VIEWS_LIB)
+write_timing_model -library_name $::env(VIEWS_LIBRARY) $::env(VIEWS_LIB)
 
 # sample output, to compare with the model
 report_checks -to [get_ports $::env(VIEWS_SAMPLE)] -path_delay min_max

@@ -9,7 +9,7 @@ SDC_SHIFT     ?= constraints/tce_shift.sdc
 
 # each step runs on its own, and a failing one does not stop the next
 CI_STEPS ?= signoff-front model-test unit setup synth floorplan place signoff-early check-floorplan check-placed \
-  route eco final check-routed check-final equivalence-final scan-shift reset-x views check-views \
+  route eco final check-routed check-final equivalence-final scan-shift reset-x views check-views check-abstract \
   check-withdrawn check-faults gate-faults
 
 .PHONY: ci signoff signoff-front signoff-early signoff-full check-floorplan check-placed check-routed check-final \
@@ -76,7 +76,7 @@ signoff-record:
 
 # from a clean checkout to the GDS, then the command and the project's own checks, each on its own
 SIGNOFF_STEPS ?= setup synth floorplan place cts route eco final signoff-full check-floorplan check-placed \
-  check-routed check-final equivalence-final scan-shift reset-x views check-views check-withdrawn \
+  check-routed check-final equivalence-final scan-shift reset-x views check-views check-abstract check-withdrawn \
   check-faults gate-faults view-faults
 
 signoff:

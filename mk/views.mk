@@ -11,31 +11,51 @@ VIEW_LIBS_typical = $(subst _SS_,_TT_,$(SLOW_CELL_LIBS)) $(MACRO_LIBS)
 VIEW_LIBS_fast    = $(FAST_CELL_LIBS) $(MACRO_LIBS)
 VIEW_SAMPLE       = n_rd_valid
 
+# the functional models keep their first names, and the shift models carry the mode
+VIEW_MODES         = func shift
+VIEW_SDC_func      = $(SDC_FUNC)
+VIEW_SDC_shift     = $(SDC_SHIFT)
+view_model         = tce_$(if $(filter func,$(1)),,$(1)_)$(2)
+
 VIEW_FILES = tce.gds tce.lef tce.v $(foreach corner,$(VIEW_CORNERS),tce_$(corner).spef) \
-  $(foreach corner,$(VIEW_CORNERS),tce_$(corner).lib) tce_func.sdc tce_shift.sdc setup_platform.py
+  $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(call view_model,$(mode),$(corner)).lib)) \
+  tce_func.sdc tce_shift.sdc setup_platform.py
 
 # the model counts the clock port's driving cell into every arc (about 25 ps), which would make hold
 # at the top look better than flat timing, so the models are written without set_driving_cell
-VIEWS_SDC = $(VIEWS_WORK)/tce_func_undriven.sdc
+views_sdc = $(VIEWS_WORK)/tce_$(1)_undriven.sdc
 
-# each corner is modelled in a session of its own, because a model written with several corners
+# each mode and corner is modelled in a session of its own, because a model written with several corners
 # loaded takes figures of the slow corner (here the minimum periods of both clocks), which can hide
 # hold misses at the top
 define timing_view
 	@start=$$(date +%s); \
-	VIEWS_CORNER=$(1) VIEWS_LIBS="$(VIEW_LIBS_$(1))" VIEWS_ODB=$(VIEWS_ODB) VIEWS_SPEF=$(VIEWS_DIR)/tce_$(1).spef \
-	  VIEWS_SDC=$(VIEWS_SDC) VIEWS_LIB=$(VIEWS_DIR)/tce_$(1).lib VIEWS_SAMPLE=$(VIEW_SAMPLE) \
-	  $(VIEWS_RUN) flow/views_timing.tcl > $(VIEWS_WORK)/timing_$(1).log 2>&1 || \
-	  { echo "views: the $(1) model failed, see $(VIEWS_WORK)/timing_$(1).log"; exit 1; }; \
-	echo "views: $(1) model took $$(( $$(date +%s) - start )) s"
+	VIEWS_LIBS="$(VIEW_LIBS_$(2))" VIEWS_ODB=$(VIEWS_ODB) VIEWS_SPEF=$(VIEWS_DIR)/tce_$(2).spef \
+	  VIEWS_SDC=$(call views_sdc,$(1)) VIEWS_LIBRARY=$(call view_model,$(1),$(2)) \
+	  VIEWS_LIB=$(VIEWS_DIR)/$(call view_model,$(1),$(2)).lib VIEWS_SAMPLE=$(VIEW_SAMPLE) \
+	  $(VIEWS_RUN) flow/views_timing.tcl > $(VIEWS_WORK)/timing_$(1)_$(2).log 2>&1 || \
+	  { echo "views: the $(1) $(2) model failed, see $(VIEWS_WORK)/timing_$(1)_$(2).log"; exit 1; }; \
+	echo "views: $(1) $(2) model took $$(( $$(date +%s) - start )) s"
 
 endef
 
-VIEW_CHECK_ARGS = --def $(RESULTS)/6_final.def \
-  --corners $(VIEW_CORNERS) --sample $(VIEW_SAMPLE) --timer $(TIMER) \
+# the flat runs of the sample path take one thread each
+VIEW_CHECK_JOBS ?= 3
+
+VIEW_CHECK_ARGS = --def $(RESULTS)/6_final.def --database $(VIEWS_ODB) --stamp $(STAMPS)/final \
+  --corners $(VIEW_CORNERS) --modes $(VIEW_MODES) --sample $(VIEW_SAMPLE) --timer $(TIMER) \
+  $(foreach corner,$(VIEW_CORNERS),--libs $(corner) $(VIEW_LIBS_$(corner))) \
+  --flat-timer $(PNR_TOOL) --jobs $(VIEW_CHECK_JOBS) \
   --func-sdc $(SDC_FUNC) --shift-sdc $(SDC_SHIFT) --platform-script scripts/setup_platform.py
 
-.PHONY: views check-views view-faults
+# the abstract in an empty test floorplan, routed on the block's own signal layers: the router's pin
+# access, and each pin against the GDS
+ABSTRACT_LAYERS     = M2-M7
+ABSTRACT_CHECK_ARGS = --def $(RESULTS)/6_final.def --tech-lef $(TECH_LEF) --cell-lefs $(CELL_LEFS) \
+  --tracks $(PLATFORM_DIR)/openRoad/make_tracks.tcl --layer-map $(PLATFORM_DIR)/KLayout/asap7.lyt \
+  --layers $(ABSTRACT_LAYERS) --router $(PNR_TOOL) --threads $(PNR_THREADS)
+
+.PHONY: views check-views check-abstract view-faults
 
 # the views must come from a final database built from this checkout, so a stale one stops here
 # rather than starting the flow again; ALLOW_STALE_FINAL=1 writes the views of it as it stands
@@ -64,20 +84,29 @@ views:
 # the kit's extraction rules hold one model, so every corner gets the same parasitics
 	$(foreach corner,$(VIEW_CORNERS),cp $(VIEWS_WORK)/tce.spef $(VIEWS_DIR)/tce_$(corner).spef;) rm $(VIEWS_WORK)/tce.spef
 
-	sed '/^\s*set_driving_cell\b/d' $(SDC_FUNC) > $(VIEWS_SDC)
-	@if grep -n set_driving_cell $(VIEWS_SDC); then echo "views: $(VIEWS_SDC) still drives the ports"; exit 1; fi
-	$(foreach corner,$(VIEW_CORNERS),$(call timing_view,$(corner)))
+	$(foreach mode,$(VIEW_MODES),sed '/^\s*set_driving_cell\b/d' $(VIEW_SDC_$(mode)) > $(call views_sdc,$(mode));)
+	@if grep -n set_driving_cell $(foreach mode,$(VIEW_MODES),$(call views_sdc,$(mode))); then \
+	  echo "views: an SDC of the models still drives the ports"; exit 1; fi
+	$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(call timing_view,$(mode),$(corner))))
 
 	@cd $(VIEWS_DIR) && for name in $(VIEW_FILES); do \
 	  printf '%-20s %10d  %s\n' $$name $$(stat -c %s $$name) $$(sha256sum $$name | cut -d ' ' -f 1); \
 	done > manifest.txt
-	@echo "# from $(notdir $(VIEWS_ODB)) sha256 $$(sha256sum $(VIEWS_ODB) | cut -d ' ' -f 1), stage key $$(cat $(STAMPS)/final)" \
-	  >> $(VIEWS_DIR)/manifest.txt
+# provenance lines: the database by digest, its stage key, and the commit, marked -dirty where the tree differs
+	@{ echo "# database $(notdir $(VIEWS_ODB)) $$(sha256sum $(VIEWS_ODB) | cut -d ' ' -f 1)"; \
+	  echo "# stage_key $$(cat $(STAMPS)/final)"; \
+	  commit=$$(git rev-parse --verify -q HEAD || echo none); \
+	  if [ -n "$$(git --no-optional-locks status --porcelain 2>/dev/null)" ]; then commit=$$commit-dirty; fi; \
+	  echo "# commit $$commit"; } >> $(VIEWS_DIR)/manifest.txt
 	@cat $(VIEWS_DIR)/manifest.txt
 
 check-views:
 	$(PYTHON) scripts/check_views.py $(VIEW_CHECK_ARGS) --views $(VIEWS_DIR) --work $(VIEWS_WORK)/check
 
+check-abstract:
+	$(PYTHON) scripts/check_abstract.py $(ABSTRACT_CHECK_ARGS) --lef $(VIEWS_DIR)/tce.lef --gds $(VIEWS_DIR)/tce.gds \
+	  --work $(VIEWS_WORK)/abstract
+
 view-faults:
 	$(PYTHON) tests/faults/view_faults.py --views $(VIEWS_DIR) --out $(VIEWS_WORK)/faults \
-	  --check-args $(VIEW_CHECK_ARGS)
+	  --abstract-args "$(ABSTRACT_CHECK_ARGS)" --check-args $(VIEW_CHECK_ARGS)

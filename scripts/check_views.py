@@ -4,10 +4,12 @@
 import argparse
 import bisect
 import hashlib
+import json
 import re
 import subprocess
 import sys
 from collections import namedtuple
+from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
@@ -23,6 +25,10 @@ ON_EDGE = 0.001
 # the platform script removes the withdrawn shape, so it names it on purpose
 NAMES_WITHDRAWN = {"setup_platform.py"}
 
+DIGEST = re.compile(r"[0-9a-f]{64}")
+COMMIT = re.compile(r"[0-9a-f]{40}(-dirty)?")
+PROVENANCE = ("database", "stage_key", "commit")
+
 TIMER_SCRIPT = """\
 read_liberty {path}
 foreach library [get_libs *] {{
@@ -34,6 +40,30 @@ foreach port [get_lib_pins */{top}/*] {{
 puts "read"
 """
 
+# the sample path of the final layout, with the SDC's derates and without them, since the models carry none
+FLAT_SCRIPT = """\
+foreach library {{{libraries}}} {{
+  read_liberty $library
+}}
+read_db {database}
+read_spef {spef}
+set ::clock_tree_built 1
+read_sdc {sdc}
+set_propagated_clock [all_clocks]
+set_input_transition {slew} [get_ports {clock}]
+set_load {load} [get_ports {sample}]
+foreach derates {{derated plain}} {{
+  if {{$derates eq "plain"}} {{
+    unset_timing_derate
+  }}
+  foreach delay {{min max}} {{
+    puts "sample $derates $delay"
+    report_checks -from [get_clocks {clock}] -to [get_ports {sample}] -path_delay $delay -digits 3
+  }}
+}}
+puts "sample end"
+"""
+
 TIMER_DIRECTIONS = {"INPUT": "input", "OUTPUT": "output", "INOUT": "bidirect"}
 NETLIST_DIRECTIONS = {"INPUT": "input", "OUTPUT": "output", "INOUT": "inout"}
 SUPPLY_USES = {"VDD": "POWER", "VSS": "GROUND"}
@@ -42,12 +72,36 @@ SUPPLY_TYPES = {"VDD": "primary_power", "VSS": "primary_ground"}
 Scan = namedtuple("Scan", "size digest withdrawn nets")
 
 
-def view_names(corners):
+# functional models carry no mode in their names
+def model_name(mode, corner):
+    return f"{TOP}_{corner}" if mode == "func" else f"{TOP}_{mode}_{corner}"
+
+
+def view_names(corners, modes):
     names = [f"{TOP}.gds", f"{TOP}.lef", f"{TOP}.v"]
     names += [f"{TOP}_{corner}.spef" for corner in corners]
-    names += [f"{TOP}_{corner}.lib" for corner in corners]
+    names += [f"{model_name(mode, corner)}.lib" for mode in modes for corner in corners]
     names += [f"{TOP}_func.sdc", f"{TOP}_shift.sdc", "setup_platform.py"]
     return names
+
+
+def sha256(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as stream:
+        for block in iter(lambda: stream.read(CHUNK), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+def sdc_clocks(path):
+    return {port for port in re.findall(r"^\s*create_clock\b.*\[get_ports\s+\{?([^\s\]}]+)", path.read_text(), re.M)}
+
+
+def undriven(path, folder):
+    copy = folder / f"{path.stem}_undriven.sdc"
+    copy.write_text("".join(line for line in path.read_text().splitlines(keepends=True)
+                            if not re.match(r"\s*set_driving_cell\b", line)))
+    return copy
 
 
 def scan(path):
@@ -333,7 +387,7 @@ def netlist_ports(path):
 
 # checks
 
-def check_files(items, folder, names, sources):
+def check_files(items, folder, names, sources, database, digest, stamp):
     present = {}
     for name in names:
         path = folder / name
@@ -344,12 +398,15 @@ def check_files(items, folder, names, sources):
 
     manifest = folder / "manifest.txt"
     listed = {}
+    origin = {}
     wrong = []
     for line in manifest.read_text().splitlines() if manifest.is_file() else []:
         words = line.split()
-        if not words or words[0].startswith("#"):
+        if not words:
             continue
-        if len(words) == 3 and words[1].isdigit():
+        if words[0] == "#" and len(words) >= 3 and words[1] in PROVENANCE and words[1] not in origin:
+            origin[words[1]] = words[2:]
+        elif len(words) == 3 and words[1].isdigit():
             listed[words[0]] = (int(words[1]), words[2])
         else:
             wrong.append(f"unread line '{line.strip()}'")
@@ -359,6 +416,7 @@ def check_files(items, folder, names, sources):
         items.add("manifest", not wrong, f"{len(listed)} views listed" + (f", differs for {', '.join(wrong)}" if wrong else ""))
     else:
         items.add("manifest", False, "missing")
+    check_provenance(items, origin, database, digest, stamp)
 
     naming = sorted(name for name, found in present.items() if found.withdrawn and name not in NAMES_WITHDRAWN)
     items.add("withdrawn", not naming, f"{WITHDRAWN.decode()} named in {', '.join(naming)}" if naming
@@ -368,6 +426,28 @@ def check_files(items, folder, names, sources):
         same = name in present and source.is_file() and hashlib.sha256(source.read_bytes()).hexdigest() == present[name].digest
         items.add(f"copies/{name}", same, f"{'equal to' if same else 'differs from'} {source}")
     return present
+
+
+def check_provenance(items, origin, database, digest, stamp):
+    named = origin.get("database", [])
+    items.add("manifest/database", digest is not None and named == [database.name, digest],
+              f"{' '.join(named) or 'not named'}; {database} has {digest or 'no file'}")
+
+    key = origin.get("stage_key", [])
+    current = stamp.read_text().strip() if stamp.is_file() else None
+    items.add("manifest/stage_key", len(key) == 1 and DIGEST.fullmatch(key[0]) is not None and key[0] == current,
+              f"{' '.join(key) or 'not named'}; the database's stamp holds {current or 'nothing'}")
+
+    commit = origin.get("commit", [])
+    known = False
+    if len(commit) == 1 and COMMIT.fullmatch(commit[0]):
+        try:
+            result = subprocess.run(["git", "cat-file", "-e", commit[0].removesuffix("-dirty") + "^{commit}"],
+                                    capture_output=True, stdin=subprocess.DEVNULL, timeout=60)
+            known = result.returncode == 0
+        except (OSError, subprocess.TimeoutExpired):
+            known = False
+    items.add("manifest/commit", known, f"{' '.join(commit) or 'not named'}" + ("" if known else ", not a commit of this repository"))
 
 
 def check_gds(items, path, die):
@@ -460,27 +540,97 @@ def check_netlist(items, path, layout):
               f"names {', '.join(supplies)}: a netlist without supplies is needed too" if supplies else "no supply connection")
 
 
-def check_model(items, corner, path, layout, args):
+def check_model(items, mode, corner, path, layout, args, clocks):
+    key = f"lib/{mode}/{corner}"
     libraries, found, problem = timer_ports(args.timer, path, args.work)
-    items.add(f"lib/{corner}/read", found is not None, problem or f"read by the timer, library {', '.join(libraries)}")
+    items.add(f"{key}/read", found is not None, problem or f"read by the timer, library {', '.join(libraries)}")
     if found is None:
         return None
-    items.add(f"lib/{corner}/name", libraries == [f"{TOP}_{corner}"], f"library {', '.join(libraries) or 'none'}")
+    name = model_name(mode, corner)
+    items.add(f"{key}/name", libraries == [name], f"library {', '.join(libraries) or 'none'}, wanted {name}")
     wanted = {name: TIMER_DIRECTIONS.get(layout.directions.get(name)) for name in layout.pins}
     problems = differences(wanted, found, "the model")
     turned = sorted(name for name in wanted if name in found and found[name] != wanted[name])
     if turned:
         problems.append(f"{len(turned)} directions differ ({', '.join(turned[:4])})")
-    items.add(f"lib/{corner}/pins", not problems, "; ".join(problems) or f"{len(found)} pins, as the DEF's signal ports")
+    items.add(f"{key}/pins", not problems, "; ".join(problems) or f"{len(found)} pins, as the DEF's signal ports")
     try:
         library = read_liberty(path)
         supplies = supply_pins(library)
-        items.add(f"lib/{corner}/supplies", supplies == SUPPLY_TYPES,
+        items.add(f"{key}/supplies", supplies == SUPPLY_TYPES,
                   ", ".join(f"{name} {kind}" for name, kind in sorted(supplies.items())) or "no supply pins")
-        return clock_to_output(library, args.sample, args.clock, args.sample_slew, args.sample_load), minimum_periods(library)
+        periods = minimum_periods(library)
+        items.add(f"{key}/clocks", set(periods) == clocks,
+                  f"clock pins {', '.join(sorted(periods)) or 'none'}, the {mode} SDC's {', '.join(sorted(clocks)) or 'none'}")
+        return clock_to_output(library, args.sample, args.clock, args.sample_slew, args.sample_load), periods
     except (ValueError, KeyError, IndexError) as error:
-        items.add(f"lib/{corner}/tables", False, str(error))
+        items.add(f"{key}/tables", False, str(error))
         return None
+
+
+def flat_run(args, mode, corner, sdc):
+    spef = args.views / f"{TOP}_{corner}.spef"
+    script = FLAT_SCRIPT.format(libraries=" ".join(str(Path(path).resolve()) for path in args.libs[corner]),
+                                database=args.database.resolve(), spef=spef.resolve(), sdc=sdc.resolve(),
+                                slew=args.sample_slew, load=args.sample_load, clock=args.clock, sample=args.sample)
+    inputs = [args.libs[corner], args.database_digest, args.spef_digests[corner], sdc.read_text(), str(args.flat_timer),
+              args.sample_slew, args.sample_load, args.clock, args.sample, FLAT_SCRIPT]
+    key = hashlib.sha256(json.dumps(inputs).encode()).hexdigest()[:24]
+    cached = args.flat_cache / f"{key}.json" if args.flat_cache else None
+    if cached is not None and cached.is_file():
+        return json.loads(cached.read_text())
+
+    path = args.work / f"flat_{mode}_{corner}.tcl"
+    path.write_text(script)
+    try:
+        result = subprocess.run([args.flat_timer, "-threads", "1", "-no_init", "-exit", str(path)], capture_output=True,
+                                text=True, stdin=subprocess.DEVNULL, timeout=900)
+    except (OSError, subprocess.TimeoutExpired) as error:
+        return {"problem": f"the flat run did not finish: {error}"}
+    output = result.stdout + result.stderr
+    (args.work / f"flat_{mode}_{corner}.log").write_text(output)
+    figures = {}
+    part = None
+    for line in output.splitlines():
+        words = line.split()
+        if len(words) == 3 and words[0] == "sample" and words[1] in ("derated", "plain"):
+            part = f"{words[1]} {words[2]}"
+        elif words[:2] == ["sample", "end"]:
+            part = None
+        elif part and words[1:] == ["data", "arrival", "time"] and len(words) == 4:
+            figures.setdefault(part, []).append(float(words[0]))
+    # a full report names the arrival twice, the second time negated in the slack sum
+    parts = [f"{derates} {delay}" for derates in ("derated", "plain") for delay in ("min", "max")]
+    single = all(len(figures.get(part, [])) == 2 and figures[part][1] == -figures[part][0] for part in parts)
+    if result.returncode != 0 or not single:
+        errors = [line for line in output.splitlines() if line.startswith("Error")] or ["no single sample path in each report"]
+        return {"problem": f"exit {result.returncode}: {errors[0]}"}
+    found = {part: figures[part][0] for part in parts}
+    if cached is not None:
+        cached.write_text(json.dumps(found))
+    return found
+
+
+# the model against flat timing of the final layout, at the same clock slew and load
+def check_flat(items, mode, corner, model, flat, args):
+    key = f"flat/{mode}/{corner}"
+    if "problem" in flat:
+        items.add(key, False, flat["problem"])
+        return
+    if model is None:
+        items.add(key, False, "no model figure to compare")
+        return
+    early, late = model
+    misses = []
+    for end, value, plain in (("early", early, flat["plain min"]), ("late", late, flat["plain max"])):
+        if abs(value - plain) > args.flat_margin + args.flat_share * plain:
+            misses.append(end)
+    text = (f"{args.clock} to {args.sample}: early model {early:.1f}, flat {flat['plain min']:.1f} "
+            f"(derated {flat['derated min']:.1f}); late model {late:.1f}, flat {flat['plain max']:.1f} "
+            f"(derated {flat['derated max']:.1f}) ps")
+    if misses:
+        text += f"; {' and '.join(misses)} apart by more than {args.flat_margin:g} ps + {args.flat_share:.0%}"
+    items.add(key, not misses, text)
 
 
 # a faster corner must give a smaller figure; a model copied or mixed from another corner does not
@@ -498,7 +648,12 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--views", type=Path, required=True, help="folder of the views")
     parser.add_argument("--def", dest="layout", type=Path, required=True, help="final DEF")
+    parser.add_argument("--database", type=Path, required=True, help="final database, which the manifest names")
+    parser.add_argument("--stamp", type=Path, required=True, help="stage stamp of the final database")
     parser.add_argument("--corners", nargs="+", required=True, help="corners, slowest first")
+    parser.add_argument("--modes", nargs="+", default=["func"], choices=["func", "shift"])
+    parser.add_argument("--libs", nargs="+", action="append", default=[], metavar=("CORNER", "LIBERTY"),
+                        help="a corner and its cell and macro views, once a corner")
     parser.add_argument("--sample", required=True, help="output port whose clock to output is compared")
     parser.add_argument("--clock", default="clk")
     parser.add_argument("--sample-slew", type=float, default=20.0, help="clock slew, ps")
@@ -507,19 +662,33 @@ def main():
     parser.add_argument("--shift-sdc", type=Path, required=True)
     parser.add_argument("--platform-script", type=Path, required=True)
     parser.add_argument("--timer", default="sta", help="OpenSTA, which reads each Liberty view")
+    parser.add_argument("--flat-timer", required=True, help="the layout tool, which times the final database")
+    parser.add_argument("--flat-margin", type=float, default=5.0, help="allowed gap between model and flat timing, ps")
+    parser.add_argument("--flat-share", type=float, default=0.01, help="and this share of the flat figure")
+    parser.add_argument("--flat-cache", type=Path, help="folder that keeps flat figures between runs on the same inputs")
+    parser.add_argument("--jobs", type=int, default=1, help="flat runs at once, one thread each")
     parser.add_argument("--work", type=Path, required=True, help="folder for the timer's scripts and logs")
     args = parser.parse_args()
+    args.libs = {entry[0]: entry[1:] for entry in args.libs}
 
     if not args.layout.is_file():
         print(f"FAIL  no final DEF {args.layout}")
         return 1
+    missing = [corner for corner in args.corners if not args.libs.get(corner)]
+    if missing:
+        print(f"FAIL  no Liberty given for {', '.join(missing)}")
+        return 1
     args.work.mkdir(parents=True, exist_ok=True)
+    if args.flat_cache:
+        args.flat_cache.mkdir(parents=True, exist_ok=True)
     items = Items("views")
     layout = read_def(args.layout)
     die = ((layout.die[2] - layout.die[0]) / layout.dbu, (layout.die[3] - layout.die[1]) / layout.dbu)
 
     sources = {f"{TOP}_func.sdc": args.func_sdc, f"{TOP}_shift.sdc": args.shift_sdc, "setup_platform.py": args.platform_script}
-    present = check_files(items, args.views, view_names(args.corners), sources)
+    args.database_digest = sha256(args.database) if args.database.is_file() else None
+    present = check_files(items, args.views, view_names(args.corners, args.modes), sources, args.database,
+                          args.database_digest, args.stamp)
 
     if f"{TOP}.gds" in present:
         check_gds(items, args.views / f"{TOP}.gds", die)
@@ -542,22 +711,38 @@ def main():
             nets = present[name].nets
             items.add(f"spef/{corner}", named == TOP and nets > 0, f"design {named}, {nets} nets")
 
-    delays = {}
-    periods = {}
-    for corner in args.corners:
-        name = f"{TOP}_{corner}.lib"
-        if name in present:
-            figures = check_model(items, corner, args.views / name, layout, args)
-            if figures is not None:
-                delays[corner], periods[corner] = figures
+    constraints = {"func": args.func_sdc, "shift": args.shift_sdc}
+    args.spef_digests = {corner: present[f"{TOP}_{corner}.spef"].digest for corner in args.corners
+                         if f"{TOP}_{corner}.spef" in present}
+    runs = {}
+    with ThreadPoolExecutor(max_workers=max(args.jobs, 1)) as pool:
+        for mode in args.modes:
+            sdc = undriven(constraints[mode], args.work)
+            for corner in args.corners:
+                if f"{TOP}_{corner}.spef" in present:
+                    runs[mode, corner] = pool.submit(flat_run, args, mode, corner, sdc)
 
-    point = f"{args.clock} to {args.sample} at {args.sample_slew:g} ps, {args.sample_load:g} fF: "
-    for end, index in (("early", 0), ("late", 1)):
-        check_order(items, f"clock_to_output/{end}", {corner: pair[index] for corner, pair in delays.items()},
-                    args.corners, point)
-    for clock in sorted(set().union(*periods.values())) or [args.clock]:
-        check_order(items, f"minimum_period/{clock}",
-                    {corner: found[clock] for corner, found in periods.items() if clock in found}, args.corners)
+        for mode in args.modes:
+            clocks = sdc_clocks(constraints[mode])
+            delays = {}
+            periods = {}
+            for corner in args.corners:
+                name = f"{model_name(mode, corner)}.lib"
+                figures = None
+                if name in present:
+                    figures = check_model(items, mode, corner, args.views / name, layout, args, clocks)
+                    if figures is not None:
+                        delays[corner], periods[corner] = figures
+                flat = runs[mode, corner].result() if (mode, corner) in runs else {"problem": "no parasitics"}
+                check_flat(items, mode, corner, figures[0] if figures else None, flat, args)
+
+            point = f"{args.clock} to {args.sample} at {args.sample_slew:g} ps, {args.sample_load:g} fF: "
+            for end, index in (("early", 0), ("late", 1)):
+                check_order(items, f"clock_to_output/{mode}/{end}", {corner: pair[index] for corner, pair in delays.items()},
+                            args.corners, point)
+            for clock in sorted(set().union(*periods.values()) | clocks):
+                check_order(items, f"minimum_period/{mode}/{clock}",
+                            {corner: found[clock] for corner, found in periods.items() if clock in found}, args.corners)
 
     return items.conclude()
 
