@@ -11,6 +11,45 @@ vectors, and a memory-controller model that returns beats out of order with
 bounded latency. Every verdict, tweak and data beat is checked, and so is
 every rule of the interface on order, IDs and resets.
 
+The testbench also bounds the macro enables, because an SRAM enabled
+without an access wastes power and need not change any port. Each macro
+model adds its enabled cycles (chip enable, or the enable of a register-file
+port, high at a clock edge) to a counter of its shape, held in a package in
+the model's own file. The bench reads these counters and nothing inside
+``dut``, so the check runs in the same form in RTL simulation, on both
+netlists and in the mutant runs. It compares the counts over a window
+between two quiet points with the accesses that it drove and saw at the
+ports in that window. A quiet point lies at least eight cycles after the
+last accepted request, response or memory request, with no ID pending, no
+tag fetch outstanding and no register write in progress. A core reset ends
+a window unchecked, so runs with core resets in mid-traffic are checked only
+between them. After a register-port reset no window ends until an access has
+completed. Every run must check at least one window.
+
+======================  ===============================================================================
+Macros                  Bound on the enabled cycles in a window
+======================  ===============================================================================
+address tags            at most 4 x lookups + fills + read-outs, at least 4 x lookups + fills
+tag data                at most the address-tag count + 7 x fills + 8 x read-outs + tag stores
+holding buffer          at most beats in + beats out + 2 x cycles in which ``n_rd`` stalls
+register-file reads     at most 3 x reads + 2 x writes + the replays that the address-tag count allows
+register-file writes    at most all handshakes on ``n_req`` + 2 x key commits
+======================  ===============================================================================
+
+A lookup reads all four address-tag macros and four tag-data macros, and
+the lookups are the handshakes on ``n_req`` (those dropped for a busy ID or
+type 3 included) and the replays. A fill, counted by its tag fetch, writes
+eight tag-data words and one address tag. A victim read-out, counted by its
+tag write-back, reads eight tag-data words and at most one address tag. A
+tag store writes one tag-data word. Reads, writes and tag stores count only
+when accepted and not dropped. Each admitted line reads both key macros, and
+a read also reads its pending-table word. Replays are not seen
+at the ports, so the bench takes them as the register-file reads left over
+after the admissions, and the address-tag count then bounds the
+register-file reads from both sides. A holding-buffer read dropped at a full
+output register is read again, and cancels the read issued behind it, so
+each stalled cycle allows two reads more.
+
 Testbench runs
 --------------
 
@@ -50,14 +89,14 @@ workload gives 2.000 cycles a line and a write-hit latency of 4 cycles.
 Mutants and coverage
 --------------------
 
-The mutation check of the sign-off command catches 26 of 30 mutants over all
-modules and 18 of 20 in control logic. Six survivors change nothing that the
-ports show while the matching valid is high, so no test of the interface can
-catch them:
+The mutation check of the sign-off command catches 29 of 30 mutants over all
+modules and 18 of 20 in control logic. The chip enables of a tag-data macro,
+of the low key macro and of a holding-buffer bank stuck at 1 add reads whose
+data no output uses, and the macro-enable check catches each of them in the
+first idle cycles after reset. Three survivors change nothing that the ports
+show while the matching valid is high, so no test of the interface can catch
+them:
 
-* the chip enable of a tag-data macro, of the low key macro and of a
-  holding-buffer bank stuck at 1, which adds reads in idle cycles whose data
-  no output uses while it is valid,
 * the flag that keeps a request's realm judgement for its replay stuck at 0,
   which only enabled requests read, since a request in a disabled realm never
   misses,

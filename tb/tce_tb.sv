@@ -522,6 +522,33 @@ module tce_tb;
   int edges_after_reset = 100;
   int reg_edges_in_reset = 0;
 
+  // macro enables and the accesses that allow them, between quiet points
+  typedef struct {
+    longint data;
+    longint tags;
+    longint buffer;
+    longint file_reads;
+    longint file_writes;
+    longint requests;
+    longint reads;
+    longint writes;
+    longint stores;
+    longint fetches;
+    longint write_backs;
+    longint key_commits;
+    longint beats_in;
+    longint beats_out;
+    longint stalls;
+    longint cycles;
+  } activity_t;
+
+  activity_t seen = '{default: 0};
+  activity_t activity_mark;
+  activity_t activity_total = '{default: 0};
+  bit activity_marked = 1'b0;
+  bit reg_reset_unsettled = 1'b0;
+  int activity_windows = 0;
+
   // response bookkeeping
   int rd_open_id = -1;
   int last_progress_cycle = 0;
@@ -580,6 +607,7 @@ module tce_tb;
     prev_rd_hold = 1'b0;
     prev_mreq_hold = 1'b0;
     prev_mwd_hold = 1'b0;
+    activity_marked = 1'b0;
     core_reset_count++;
   endfunction
 
@@ -613,6 +641,7 @@ module tce_tb;
     set = int'(region[5:0]);
     last_accept_cycle = cycle;
     accepted_count++;
+    seen.requests++;
     last_progress_cycle = cycle;
 
     if (reuse_in_flight && id == reuse_id) begin
@@ -633,6 +662,13 @@ module tce_tb;
       fail("bench: request accepted while a base commit was open");
     if (win_open && kind == STORE && win_changing[realm])
       fail("bench: tag store accepted in a realm whose configuration was changing");
+
+    if (kind == READ)
+      seen.reads++;
+    else if (kind == WRITE)
+      seen.writes++;
+    else
+      seen.stores++;
 
     tags = line_tags(line);
     p_busy[id] = 1'b1;
@@ -959,6 +995,7 @@ module tce_tb;
       count_window_miss();
     if (s_mreq_write) begin
       writeback_count++;
+      seen.write_backs++;
       if (s_mreq_id !== 7'h40)
         fail($sformatf("tag write-back with s_mreq_id %02h", s_mreq_id));
       check_carve(s_mreq_addr, "tag write-back");
@@ -967,6 +1004,7 @@ module tce_tb;
         m_write_order.push_back(slot);
     end else if (s_mreq_id[6]) begin
       fetch_count++;
+      seen.fetches++;
       if (s_mreq_id[5:2] !== 4'd0)
         fail($sformatf("tag fetch with s_mreq_id %02h", s_mreq_id));
       check_carve(s_mreq_addr, "tag fetch");
@@ -1348,6 +1386,16 @@ module tce_tb;
     prev_mwd_last = s_mwd_last;
   endfunction
 
+  function automatic void count_beats();
+    seen.cycles++;
+    if (s_mrd_valid && !s_mrd_id[6])
+      seen.beats_in++;
+    if (n_rd_valid === 1'b1 && n_rd_ready === 1'b1)
+      seen.beats_out++;
+    else if (n_rd_valid === 1'b1)
+      seen.stalls++;
+  endfunction
+
   always @(posedge clk) begin
     cycle++;
     if (!rst_n) begin
@@ -1364,6 +1412,7 @@ module tce_tb;
       if (edges_after_reset <= 3)
         check_quiet();
       check_stable();
+      count_beats();
       sample_mreq();
       sample_mwd();
       apply_writes();
@@ -1376,6 +1425,8 @@ module tce_tb;
       end else if (n_req_ready !== 1'b1 && n_req_ready !== 1'b0)
         fail("n_req_ready is unknown");
       check_stall();
+      if (!activity_marked || cycle - last_progress_cycle >= 8)
+        activity_point(1'b0);
     end
   end
 
@@ -1555,6 +1606,8 @@ module tce_tb;
     int core_mark;
     done = 1'b0;
     rdata = '0;
+    if (write && {address[11:2], 2'b00} == REG_KEY3)
+      seen.key_commits++;
     if (write)
       begin_write(address, data);
     reg_drive_point();
@@ -1613,6 +1666,7 @@ module tce_tb;
       end
     end
     done = 1'b1;
+    reg_reset_unsettled = 1'b0;
   endtask
 
   // every access goes through one host process
@@ -1712,6 +1766,7 @@ module tce_tb;
   task automatic reg_reset_assert();
     reg_rst_n = 1'b0;
     reg_req = 1'b0;
+    reg_reset_unsettled = 1'b1;
     reg_reset_count++;
   endtask
 
@@ -1754,6 +1809,121 @@ module tce_tb;
     end
     pending_count = 0;
     rd_open_id = -1;
+  endfunction
+
+  // macro enables
+
+  function automatic activity_t activity_now();
+    activity_t now;
+    now = seen;
+    now.data = longint'(fakeram_256x64_use_pkg::enabled);
+    now.tags = longint'(fakeram7_64x28_use_pkg::enabled);
+    now.buffer = longint'(fakeram7_64x256_use_pkg::enabled);
+    now.file_reads = longint'(fakeregfile_64x64_use_pkg::read_enabled);
+    now.file_writes = longint'(fakeregfile_64x64_use_pkg::write_enabled);
+    return now;
+  endfunction
+
+  function automatic activity_t activity_since(input activity_t mark);
+    activity_t used;
+    used = activity_now();
+    used.data -= mark.data;
+    used.tags -= mark.tags;
+    used.buffer -= mark.buffer;
+    used.file_reads -= mark.file_reads;
+    used.file_writes -= mark.file_writes;
+    used.requests -= mark.requests;
+    used.reads -= mark.reads;
+    used.writes -= mark.writes;
+    used.stores -= mark.stores;
+    used.fetches -= mark.fetches;
+    used.write_backs -= mark.write_backs;
+    used.key_commits -= mark.key_commits;
+    used.beats_in -= mark.beats_in;
+    used.beats_out -= mark.beats_out;
+    used.stalls -= mark.stalls;
+    used.cycles -= mark.cycles;
+    return used;
+  endfunction
+
+  function automatic void add_activity(input activity_t used);
+    activity_total.data += used.data;
+    activity_total.tags += used.tags;
+    activity_total.buffer += used.buffer;
+    activity_total.file_reads += used.file_reads;
+    activity_total.file_writes += used.file_writes;
+    activity_total.cycles += used.cycles;
+  endfunction
+
+  // Every lookup, new or replayed, reads all four address-tag macros and four tag-data macros. A fill
+  // writes eight tag-data words and one address tag, a victim read-out reads eight tag-data words and
+  // at most one address tag, and a tag store writes one tag-data word. Every admitted read or write
+  // reads both key macros, a read also its pending-table word, and every replay reads the pending
+  // table too. The replays are therefore the pending-table reads left over, and the address-tag
+  // count then bounds the register-file reads from below and above.
+  function automatic void check_activity(input activity_t used);
+    longint replays;
+    longint lookups;
+    longint allowed;
+    replays = used.file_reads - 3 * used.reads - 2 * used.writes;
+    lookups = used.requests + replays;
+    allowed = 4 * lookups + used.fetches + used.write_backs;
+    if (used.tags > allowed)
+      fail($sformatf("address-tag macros enabled in %0d cycles, %0d lookups (%0d of them replays), %0d fills and %0d read-outs allow %0d",
+                     used.tags, lookups, replays, used.fetches, used.write_backs, allowed));
+    else if (used.tags < 4 * lookups + used.fetches)
+      fail($sformatf("register files read in %0d cycles, more than %0d admitted reads, %0d admitted writes and the replays of %0d address-tag reads allow",
+                     used.file_reads, used.reads, used.writes, used.tags));
+    allowed = used.tags + 7 * used.fetches + 8 * used.write_backs + used.stores;
+    if (used.data > allowed)
+      fail($sformatf("tag-data macros enabled in %0d cycles, %0d address-tag reads, %0d fills, %0d read-outs and %0d tag stores allow %0d",
+                     used.data, used.tags, used.fetches, used.write_backs, used.stores, allowed));
+    allowed = used.beats_in + used.beats_out + 2 * used.stalls;
+    if (used.buffer > allowed)
+      fail($sformatf("holding-buffer banks enabled in %0d cycles, %0d beats in, %0d beats out and %0d stalled cycles allow %0d",
+                     used.buffer, used.beats_in, used.beats_out, used.stalls, allowed));
+    allowed = used.requests + 2 * used.key_commits;
+    if (used.file_writes > allowed)
+      fail($sformatf("register files written in %0d cycles, %0d requests and %0d key commits allow %0d",
+                     used.file_writes, used.requests, used.key_commits, allowed));
+  endfunction
+
+  // A window ends only eight cycles after the last event at the ports and outside a register write,
+  // so that no operation, flush or key commit has its macro accesses split between two windows. A
+  // command that the core took before a register-port reset may still be performed, so no window
+  // ends until an access has completed after the reset.
+  function automatic bit activity_quiet();
+    if (!rst_n || !reg_rst_n || (host_busy && host_write) || reg_reset_unsettled)
+      return 1'b0;
+    if (pending_count != 0 || n_req_valid || s_mreq_valid === 1'b1 || cycle - last_progress_cycle < 8)
+      return 1'b0;
+    foreach (m_active[i])
+      if (!m_is_write[m_active[i]])
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic bit activity_none(input activity_t used);
+    return used.data == 0 && used.tags == 0 && used.buffer == 0 && used.file_reads == 0 && used.file_writes == 0
+           && used.requests == 0 && used.fetches == 0 && used.write_backs == 0 && used.key_commits == 0
+           && used.beats_in == 0 && used.beats_out == 0 && used.stalls == 0;
+  endfunction
+
+  // windows without any access are left open, except at the end of the run
+  function automatic void activity_point(input bit closing);
+    activity_t used;
+    if (!activity_quiet())
+      return;
+    if (activity_marked) begin
+      used = activity_since(activity_mark);
+      if (activity_none(used) && !closing)
+        return;
+      check_activity(used);
+      add_activity(used);
+      activity_windows++;
+    end
+    activity_mark = activity_now();
+    activity_marked = 1'b1;
   endfunction
 
   task automatic wait_idle();
@@ -2741,6 +2911,10 @@ module tce_tb;
   task automatic finish_run();
     g_left = 0;
     wait_idle();
+    while (cycle - last_progress_cycle < 8)
+      @(posedge clk);
+    #(drive_ns);
+    activity_point(1'b1);
     check_windows();
     if (pending_count != 0)
       fail($sformatf("%0d requests still pending at the end", pending_count));
@@ -2750,6 +2924,11 @@ module tce_tb;
              accepted_count, dropped_count, read_line_count, write_line_count, store_count);
     $display("memory: data reads %0d, tag fetches %0d, tag write-backs %0d; cycles %0d",
              data_read_count, fetch_count, writeback_count, cycle);
+    $display("macro enables in %0d windows of %0d cycles: tag data %0d, address tags %0d, holding buffer %0d, register-file reads %0d and writes %0d",
+             activity_windows, activity_total.cycles, activity_total.data, activity_total.tags, activity_total.buffer,
+             activity_total.file_reads, activity_total.file_writes);
+    if (activity_windows == 0)
+      fail("no window between two quiet points to check the macro enables in");
     if (errors == 0)
       $display("BENCH PASS");
     else

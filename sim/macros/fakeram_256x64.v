@@ -1,3 +1,8 @@
+// enabled cycles summed over all instances of the shape, which the testbench bounds
+package fakeram_256x64_use_pkg;
+  longint unsigned enabled = 0;
+endpackage
+
 module fakeram_256x64 (
   input  wire         clk,
   input  wire         ce_in,
@@ -18,6 +23,12 @@ module fakeram_256x64 (
       rd_out <= mem[addr_in];
     end else begin
       rd_out <= {64{1'bx}};
+    end
+  end
+
+  always @(posedge clk) begin
+    if (ce_in) begin
+      fakeram_256x64_use_pkg::enabled++;
     end
   end
 

@@ -1,3 +1,9 @@
+// enabled cycles of each port, summed over all instances of the shape, which the testbench bounds
+package fakeregfile_64x64_use_pkg;
+  longint unsigned read_enabled = 0;
+  longint unsigned write_enabled = 0;
+endpackage
+
 module fakeregfile_64x64 (
   input  wire        rclk,
   input  wire        ren_in,
@@ -24,6 +30,18 @@ module fakeregfile_64x64 (
       rdata_out <= mem[raddr_in];
     end else begin
       rdata_out <= {64{1'bx}};
+    end
+  end
+
+  always @(posedge wclk) begin
+    if (wen_in) begin
+      fakeregfile_64x64_use_pkg::write_enabled++;
+    end
+  end
+
+  always @(posedge rclk) begin
+    if (ren_in) begin
+      fakeregfile_64x64_use_pkg::read_enabled++;
     end
   end
 
