@@ -497,7 +497,14 @@ holding buffer      a facing pair at the east end, under the ``n_rd`` and above 
 Every shape has its pins on one vertical edge on M4, so the west member of a
 pair is mirrored (MY) and the east member upright (R0), and each pair shares
 one channel for its pins. The backs of neighbouring pairs abut, and the free
-width is shared equally between the seven channels. Soft placement blockages
+width is shared between the seven channels by the square root of the signal
+pins that face each one: 17.60 um for the key register files, 18.63 um for
+the pending table and address tags, 14.36 um for each tag-data pair and
+27.86 um for the holding buffers, whose 1,046 pins face one channel. The row
+stands 1.08 um (four rows) above the core edge, and a placement blockage keeps
+the rows beneath every macro empty, so that the write-back data, which runs
+from channel to channel to the ``s_mwd`` pins, has M2 and M4 under the macros
+as well as the die margin and M6 over them. Soft placement blockages
 3 um wide run along every macro pin edge to keep room for the pins' wires,
 and macros keep a 1 um halo.
 

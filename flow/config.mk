@@ -39,6 +39,7 @@ export TCE_MIN_CHANNEL        = 6.0
 export TCE_NARROW_CHANNEL     = 10.0
 export TCE_PIN_ESCAPE         = 3.0
 export TCE_STACK_GAP          = 0.27
+export TCE_MACRO_LIFT         = 1.08
 export PRE_FLOORPLAN_TCL      = $(PROJECT_DIR)/flow/floorplan.tcl
 export POST_FLOORPLAN_TCL     = $(PROJECT_DIR)/flow/scan_swap.tcl
 export MACRO_PLACEMENT_TCL    = $(PROJECT_DIR)/flow/macros.tcl
@@ -92,6 +93,9 @@ export HOLD_SLACK_MARGIN       = 2
 
 # global route
 # its repair after the route runs in both modes, as the one after the tree
+# routed without timing: with timing the critical nets kept their direct paths across the macro
+# pin edges and left twice the overflow there, and setup has the margin to spare
+export GLOBAL_ROUTE_ARGS     = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -critical_nets_percentage 0
 export PRE_GLOBAL_ROUTE_TCL  = $(PROJECT_DIR)/flow/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/post_global_route.tcl
 

@@ -55,34 +55,61 @@ set pairs [list \
   $holding]
 
 # channel width
-# backs of neighbouring pairs abut, and the free width is shared out between the channels
+# backs of neighbouring pairs abut, and the free width is shared out between the channels by the
+# square root of the macro pins that face each one; with even shares the holding-buffer channel
+# (1,046 pins against 282 for a tag-data pair) overflowed in global routing, and shares by the
+# pin count itself left 11.1 um tag-data channels whose pin edges overflowed instead
+proc signal_pins { name } {
+  set count 0
+  foreach mterm [[[[ord::get_db_block] findInst $name] getMaster] getMTerms] {
+    if { [$mterm getSigType] ni { POWER GROUND } } {
+      incr count
+    }
+  }
+  return $count
+}
+
 set macro_row 0.0
+set pin_weight 0.0
+set pair_pins {}
 foreach pair $pairs {
+  set count 0
   foreach side $pair {
     set macro_row [expr { $macro_row + [macro_width [lindex $side 0]] }]
+    foreach name $side {
+      incr count [signal_pins $name]
+    }
   }
+  lappend pair_pins $count
+  set pin_weight [expr { $pin_weight + sqrt($count) }]
 }
 set free [expr { $core_urx - $core_llx - $macro_row }]
-set channel [expr { floor($free / [llength $pairs] / $site_width) * $site_width }]
-if { $channel < $::env(TCE_MIN_CHANNEL) } {
-  error [format "macros: channels of %.2f um are under the %.2f um minimum; the core is too narrow" \
-    $channel $::env(TCE_MIN_CHANNEL)]
+
+set channel_widths {}
+foreach count $pair_pins {
+  set width [expr { floor($free * sqrt($count) / $pin_weight / $site_width) * $site_width }]
+  if { $width < $::env(TCE_MIN_CHANNEL) } {
+    error [format "macros: a channel of %.2f um for %d pins is under the %.2f um minimum; the core is too narrow" \
+      $width $count $::env(TCE_MIN_CHANNEL)]
+  }
+  lappend channel_widths $width
 }
-puts [format "macros: row of %.2f um in a core of %.2f um, channels of %.2f um" \
-  $macro_row [expr { $core_urx - $core_llx }] $channel]
+puts [format "macros: row of %.2f um in a core of %.2f um, channels of %s um" \
+  $macro_row [expr { $core_urx - $core_llx }] [join [lmap width $channel_widths { format %.2f $width }] " "]]
 
 # placement, west to east against the south edge
 # the last channel takes the rounding so that the holding buffer ends flush with the east edge;
 # stacked macros stand a gap apart, because the lowest M4 pins of the address-tag macros lie on
 # their bottom edge and the router's access to them broke the spacing to the obstruction below
 set gap $::env(TCE_STACK_GAP)
+set lift $::env(TCE_MACRO_LIFT)
 set x $core_llx
 set channels {}
-foreach pair $pairs {
+foreach pair $pairs channel $channel_widths {
   lassign $pair west east
   set west_width [macro_width [lindex $west 0]]
   set east_width [macro_width [lindex $east 0]]
-  set y $core_lly
+  set y [expr { $core_lly + $lift }]
   foreach name $west {
     place_macro -macro_name $name -location [list $x $y] -orientation MY
     set y [expr { $y + [macro_height $name] + $gap }]
@@ -93,7 +120,7 @@ foreach pair $pairs {
   } else {
     set east_x [expr { $channel_x + $channel }]
   }
-  set y $core_lly
+  set y [expr { $core_lly + $lift }]
   foreach name $east {
     place_macro -macro_name $name -location [list $east_x $y] -orientation R0
     set y [expr { $y + [macro_height $name] + $gap }]
@@ -106,6 +133,21 @@ foreach pair $pairs {
 
 foreach name $all_macros {
   [$block findInst $name] setPlacementStatus FIRM
+}
+
+# routing channel under the row
+# the write-back data crosses the tag-data pairs from channel to channel at the south edge, where
+# only the die margin and M6 over the macros took it and global routing overflowed; the rows
+# under the macros stay free of cells and give it M2 and M4 as well
+if { $lift > 0 } {
+  foreach name $all_macros {
+    set box [[$block findInst $name] getBBox]
+    if { [$box yMin] - round($core_lly * $dbu) > round($lift * $dbu) } {
+      continue
+    }
+    odb::dbBlockage_create $block [$box xMin] [expr { round($core_lly * $dbu) }] [$box xMax] [$box yMin]
+  }
+  puts [format "macros: row lifted %.2f um above the core edge, a routing channel beneath it" $lift]
 }
 
 # narrow channels

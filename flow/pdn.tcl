@@ -22,7 +22,9 @@ add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 10.8 -offset 
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.7
 
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M5}
+# each cut on M3 gets its own pad of the cut's width, because one pad across the strap broke
+# V2.M3.AUX.2 at every cut of every stack
+add_pdn_connect -grid core -layers {M2 M5} -split_cuts {M3 0.072}
 add_pdn_connect -grid core -layers {M5 M6}
 # the default via arrays break the V6 and V8 spacing rules, so the cuts are spread out
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
