@@ -2,102 +2,438 @@ Integration notes
 =================
 
 The chip places four copies of ``tce``, one beside each memory controller.
-Every copy is built from the same layout and views. This document lists what
-the chip's integration needs beyond the interface specification.
+Every copy is the same hard block with one layout and one set of views. The
+present layout is that of run r08 (commit 8a30221), which run r10 rebuilt
+exactly. A figure marked "run r08" is taken from the run records. A figure
+marked "r08 layout" was measured on the built files of that layout with the
+project's constraints and scripts. The ports and the behaviour seen at them
+are specified in the Tulear-TCE interface, and the construction of the block
+in the Tulear-TCE specification.
 
 Outline and pins
 ----------------
 
-The block is a 4:1 strip with the interconnect to the north and the memory
-controller to the south. The outline is frozen: the die is 363.852 x 92.610
-um (33,696 um2) and the core 361.692 x 90.450 um, with a 1.08 um margin on
-every side.
+The die is 363.852 x 92.610 um (33,696 um2). The core lies 1.08 um inside
+every edge. The abstract obstructs M1 to M9 over the whole outline, so chip
+wiring cannot cross a copy on any layer below Pad, and it reaches the block
+only at the pins.
 
-=========  ==============================================================
-Edge       Pins
-=========  ==============================================================
-north      ``n_req_*`` toward the west, ``n_wv_*``, ``clk`` and ``rst_n`` at
-           the middle, ``n_wt_*``, and ``n_rd_*`` at the east end
-south      ``s_mreq_*`` toward the west, ``s_mwd_*``, and ``s_mrd_*`` at the
-           east end below the holding buffer
-west       ``reg_*`` in the lower part, ``scan_*`` and ``test_mode`` above
-=========  ==============================================================
+Signal pins sit on three edges, grouped by their neighbour. Every pin is
+0.024 um wide and reaches 0.084 um into the block. Pin centres lie on the M4
+and M5 tracks, 0.012 um off a 0.048 um grid from the block origin.
 
-Signals use M1 to M7. The supply pins are on the M8 and M9 mesh, so the
-chip's grid joins the block from M9 and above.
+=====  =====  ======  =======================  ========================================
+Edge   Layer  Pins    Span (um, r08 layout)    Ports, west to east or bottom to top
+=====  =====  ======  =======================  ========================================
+north  M5     607     x 21.900 to 333.612      ``n_req_*``, ``n_wv_*``, ``clk`` and
+                                               ``rst_n`` at x 183.5, ``n_wt_*``,
+                                               ``n_rd_*``
+south  M5     568     x 48.876 to 349.452      ``s_mreq_*``, ``s_mwd_*``, ``s_mrd_*``
+west   M4     115     y 31.116 to 90.924       ``reg_*`` (with ``reg_clk`` and
+                                               ``reg_rst_n``), then ``scan_*`` and
+                                               ``test_mode``
+east   none
+=====  =====  ======  =======================  ========================================
 
-Clocks and resets
------------------
+Orientation
+-----------
 
-``clk`` must reach the block at 690 ps with at most 20 ps of setup and 8 ps of
-hold uncertainty. ``reg_clk`` runs at 5 ns and has no phase relation to
-``clk``. The port budgets assume 280 ps of outside delay on north ports,
-310 ps on south ports and 2.25 ns on the register port, each counted from the
-mean clock arrival at the block's registers.
+The pins are grouped by edge, with the interconnect to the north and the
+memory controller to the south. A copy may therefore be mirrored about its
+vertical axis but never flipped about its horizontal one.
 
-Insertion delay from the ``clk`` pin to the block's clock pins is at most 400
-ps at the slow corner and 250 ps at the fast one, derates included (340.6 and
-204.2 ps in run r08). From the ``reg_clk`` pin it is at most 200 and 120 ps
-(160.9 and 99.6 ps). The chip's clock tree balances each copy against these
-latencies.
+===========  =======  ===============================================================
+Orientation  Allowed  Effect
+===========  =======  ===============================================================
+R0           yes      as built
+MY           yes      north and south pins keep their edges in mirrored order, and the
+                      west pins (register port, scan, ``test_mode``) move to the east
+                      edge
+MX, R180     no       the north pins would face the memory controller
+R90, R270    no       the rows and the preferred directions of the layers turn
+===========  =======  ===============================================================
 
-``rst_n`` must be asserted together with the resets of the interconnect port
-and the memory-controller port that face the block, and held for at least 8
-``clk`` cycles. ``reg_rst_n`` may be asserted alone and must be held for at
-least 4 ``reg_clk`` cycles.
+Timing does not depend on the orientation. The abstract states no
+``SYMMETRY``, and a placer that honours it keeps the copies in R0. An MY copy
+is placed with its orientation given explicitly, or with ``SYMMETRY Y`` in the
+chip's copy of the abstract.
+
+Placement grid
+--------------
+
+The grid below assumes that the chip's tracks are made with the platform's
+track settings from the chip's die origin, so that they have the same offsets
+as the block's. A copy must keep its pins on those tracks and its rows, sites
+and supply straps on the chip's grid.
+
+=======================  ==============  ===================================
+Grid                     Pitch (um)      Position in the block (um)
+=======================  ==============  ===================================
+placement site           0.054           core from x 1.08
+rows                     0.27            first row at y 1.08, orientation
+                                         N, then alternating, with a
+                                         period of 0.54
+M5 tracks (x)            0.048           first at 0.012
+M4 tracks (y)            0.048           first at 0.012
+M8 and M9 supply straps  10.8            VSS centred at 3.78, VDD at 6.38
+=======================  ==============  ===================================
+
+For an R0 copy the pins stay on track when the origin is a multiple of 0.048
+um in both axes. With the site and the row pair the smallest steps become
+0.432 um in x and 2.16 um in y. The strap pitch of 10.8 um is 25 and 5 times
+these. An R0 copy is therefore placed with its origin at multiples of 10.8 um
+in x and y.
+
+An MY copy placed at (X, Y) takes a block point at x to X + 363.852 - x.
+The width is 7,580.25 track pitches of M5, so the mirror moves the pins off
+the chip's tracks unless X is 0.012 um more than a multiple of 0.048 um.
+Together with the sites this gives X = 0.108 + 0.432 i. An MY copy is
+therefore placed at X = 10.8 i + 0.108 um and Y = 10.8 j um.
+
+================  ===================  ===========  ========================
+Copy              Origin (um)          M9 VSS at    M9 VDD at
+                                       (mod 10.8)   (mod 10.8)
+================  ===================  ===========  ========================
+R0                10.8 i, 10.8 j       3.78         6.38
+MY                10.8 i + 0.108,      3.78         1.18
+                  10.8 j
+================  ===================  ===========  ========================
+
+The mirror keeps the M8 straps where they were and the M9 VSS straps on one
+phase, but it puts each M9 VDD strap on the other side of its VSS strap. A
+chip M9 mesh that continues the block's straps can thus serve only one
+orientation. The chip's grid therefore lands on the block from Pad, whose
+straps run horizontally across all M9 straps of a copy in either
+orientation.
+
+Supply
+------
+
+The M8 and M9 mesh of the block is its supply pins. The grid below it
+(rails on M1 and M2, straps on M5, M6 and M7) is given in the Tulear-TCE
+specification, section Power grid and clock.
+
+=====  ==========  ==========  ==========  ========================  ========================  ====================
+Layer  Direction   Width (um)  Pitch (um)  VSS centres (um)          VDD centres (um)          Extent (um)
+=====  ==========  ==========  ==========  ========================  ========================  ====================
+M9     vertical    1.6         10.8        x = 3.78 + 10.8 k,        x = 6.38 + 10.8 k,        y 1.071 to 91.539
+                                           34 straps to 360.18       33 straps to 351.98
+M8     horizontal  1.6         10.8        y = 3.78 + 10.8 k,        y = 6.38 + 10.8 k,        x 1.080 to 362.772
+                                           9 straps to 90.18         8 straps to 81.98
+=====  ==========  ==========  ==========  ========================  ========================  ====================
+
+The VSS and VDD straps of a pair are 1.0 um apart. The drop inside the block
+was computed with each M9 pin shape held at the ideal supply. The chip's
+grid must therefore reach all M9 straps of both nets. The chip's drop from the
+bumps to the M9 straps adds to the block's, and must fit in what remains of
+the chip's total budget. The abstract has not been tried in a chip-level grid
+or route.
+
+The power corner is the typical one (TT, 0.70 V, 25 °C), because the SRAMs
+have views at that corner only. The power is that of the functional mode at
+690 ps on the testbench's workload run.
+
+====================================  ===============================  ===================
+Figure                                Value                            Source
+====================================  ===============================  ===================
+power of one copy                     121.3 mW                         run r08
+of which the 17 SRAMs                 100.7 mW                         run r07 (r06
+                                                                       layout)
+supply current of one copy            173.3 mA (121.3 mW at 0.70 V)    run r08
+supply current of four copies         693 mA                           run r08
+even share per M9 strap               5.3 mA (VDD), 5.1 mA (VSS)       run r08
+static drop inside the block          2.10% (14.7 mV) on VDD,          run r08, limit 3%
+                                      1.98% (13.9 mV) on VSS
+====================================  ===============================  ===================
+
+The power counts each SRAM at its Liberty power plus 1.2 mW, which holds
+20.4 mW of margin for the memories. The worst drop lies at the four stacked
+address-tag macros.
+
+Clocks
+------
+
+===========  ==========  ======  =============  =========================================
+Clock        Mode        Period  Uncertainty    Source and relation
+                                 (setup, hold)
+===========  ==========  ======  =============  =========================================
+``clk``      functional  690 ps  20 ps, 8 ps    core clock, north edge
+``reg_clk``  functional  5 ns    20 ps, 8 ps    register port, west edge, asynchronous
+                                                to ``clk``
+``clk``      shift       10 ns   20 ps, 8 ps    clocks the register port too, through
+                                                the test clock mux
+===========  ==========  ======  =============  =========================================
+
+The chip must meet the port budgets below. Each is the delay outside the
+block, counted from the mean clock arrival at the block's registers. The
+block was closed with a ``BUFx4_ASAP7_75t_L`` driving each input and 10 fF
+on each output.
+
+=============================================  ===========  ===========  ===========
+Ports                                          Clock        Outside      Outside
+                                                            delay, at    delay, at
+                                                            most         least
+=============================================  ===========  ===========  ===========
+``n_*``                                        ``clk``      280 ps       0
+``s_*``                                        ``clk``      310 ps       0
+``reg_*`` but ``reg_clk`` and ``reg_rst_n``    ``reg_clk``  2.25 ns      0
+                                               (``clk`` in
+                                               shift)
+``scan_in``, ``scan_out``                      ``clk``      280 ps       0
+``scan_en``, in shift only                     ``clk``      280 ps       0
+=============================================  ===========  ===========  ===========
+
+The chip's tree balances the clock at the neighbouring flops against the mean
+register arrival of each copy, given below with the range over all clock
+pins of registers, clock gates and macros. Derates are included. The latest
+``clk`` sink at the slow and typical corners is the clock pin of the pending
+table.
+
+=================  ======  =====================  ===================  ========================
+Clock, mode        Corner  Earliest sink (ps)     Latest sink (ps)     Mean register arrival
+                                                                       (ps)
+=================  ======  =====================  ===================  ========================
+``clk``, func      SS      261.6                  340.6                292.7
+``clk``, func      TT      193.6                  251.9                218.5
+``clk``, func      FF      155.1                  204.2                176.6
+``reg_clk``, func  SS      137.4                  160.9                149.4
+``reg_clk``, func  TT      102.8                  121.5                112.2
+``reg_clk``, func  FF      83.8                   99.6                 91.8
+``clk``, shift     SS      257.9                  340.6                292.6
+``clk``, shift     TT      193.6                  251.9                218.5
+``clk``, shift     FF      155.1                  204.2                176.6
+=================  ======  =====================  ===================  ========================
+
+All figures in this table are of the r08 layout, at the corners of the timing
+models below. The slow and fast ``clk`` figures and the slow ``reg_clk``
+figures equal those recorded by run r08. The timing models carry the same
+trees as clock-tree-path arcs on ``clk`` and ``reg_clk``. The insertion delay
+and skew of each tree are bounded in the Tulear-TCE specification, section
+Power grid and clock, and a later layout is held to those bounds.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released inside the block by a
+two-stage synchronizer on its own clock, so both clocks must run while the
+resets are low.
+
+=============  ===========  =====================  =========================================
+Reset          Domain       Low for at least       Asserted
+=============  ===========  =====================  =========================================
+``rst_n``      ``clk``      8 ``clk`` cycles       together with the resets of the
+                                                   interconnect port and the memory
+                                                   controller that face the copy
+``reg_rst_n``  ``reg_clk``  4 ``reg_clk`` cycles   with ``rst_n``, or alone
+=============  ===========  =====================  =========================================
+
+At power-up both resets are asserted with both clocks running and may be
+released in either order. A register access that arrives during a core reset
+waits until the core has left reset. A register-port reset alone leaves the
+core running with its configuration. The outputs during and after a reset,
+and what software must write again after a core reset, are given in the
+Tulear-TCE interface, section Resets.
+
+In test mode both synchronizers are bypassed and the tester drives both
+resets directly. Each is then bounded to one shift cycle.
+
+Registers
+---------
+
+The register map, the four-phase access on ``reg_clk`` and the commits of a
+key or a carve-out base are given in the Tulear-TCE interface, section
+Register port. Every register lies in the core domain and is cleared by
+``rst_n``.
 
 Test
 ----
 
-Scan uses 16 chains on ``clk`` at 10 ns with ``test_mode`` at 1. In test mode
-the register-port logic is clocked from ``clk`` and both reset synchronizers
-are bypassed, so the tester controls both resets from their pins. The chains
-start at ``scan_in[15:0]`` and end at ``scan_out[15:0]`` on the west edge.
+In functional operation ``test_mode`` and ``scan_en`` must be held at 0, and
+``scan_out`` is undefined. With ``test_mode`` at 1 the whole block runs on
+``clk``, so no chain changes clock and no lock-up latch is needed.
 
-Power
------
+=====================  ===================================================================
+Item                   Value
+=====================  ===================================================================
+chains                 16, chain i from ``scan_in[i]`` to ``scan_out[i]``, on the west edge
+length                 865 flops, 866 in chains 2, 7 and 13, 13,843 in all (run r08)
+shift clock            ``clk`` at 10 ns (100 MHz), ``test_mode`` at 1
+shift enable           ``scan_en``, high to shift
+polarity               each flop shifts from the inverted output of the one before it, and
+                       the data inverts at each stage
+outside the chains     the ten flops of the five synchronizers
+=====================  ===================================================================
 
-Static IR drop is held within 3% of the supply on each rail inside the block.
-The sign-off power check takes each SRAM at its Liberty power with 1.2 mW
-added, and the block draws 121.3 mW at the typical corner on the sustained
-workload, 100.7 mW of it in the SRAMs. The drop in run r08 is 2.10% (14.7
-mV), worst at the address-tag macros. These figures are estimates, because
-the SRAM views are typical-only models. The chip's own grid adds its drop to the
-block's, so the chip's budget for the path from the bumps to the block's M9
-pins is what remains of its total after the block's share.
-
-Platform set-up
----------------
-
-The new memory release withdrew the ``fakeram_256x128`` shape.
-``scripts/setup_platform.py`` builds the project's view of the ASAP7 platform
-in the build folder without it, and the integration flow should use the same
-script, so that any view that still names the shape fails to build.
+The order of the flops in each chain is held in the netlist only. No scan
+description file is handed off.
 
 Hand-off views
 --------------
 
-``make views`` writes the views below into ``build/views`` from the final
-database, with a manifest of sizes and digests, and ``make check-views``
-holds them to the final layout.
+``make views`` writes the views into ``build/views`` from the final
+database, with ``manifest.txt`` giving the size and SHA-256 digest of each
+file and the digest and stage key of that database. It stops when the final
+database was built from another checkout, unless ``ALLOW_STALE_FINAL=1`` is
+given.
 
-=====================================  ================================================================
+=====================================  ==============================================================
 View                                   Contents
-=====================================  ================================================================
+=====================================  ==============================================================
 ``tce.gds``                            the final layout
-``tce.lef``                            the abstract: signal pins on M4 and M5 at the block's edges,
-                                       supply pins on M8 and M9, every used layer obstructed
+``tce.lef``                            the abstract: signal pins on M4 and M5, supply pins on M8 and
+                                       M9, M1 to M9 obstructed over the outline
 ``tce.v``                              the final netlist, without supply connections
-``tce_{slow,typical,fast}.lib``        timing models, each written with only its corner loaded, from
-                                       the functional constraints without the port drivers
-``tce_{slow,typical,fast}.spef``       the extracted parasitics (ASAP7 has one extraction model, so
-                                       the three files are equal)
+``tce_{slow,typical,fast}.lib``        functional timing models, one per corner
+``tce_{slow,typical,fast}.spef``       the parasitics of the one extraction, equal for all corners
 ``tce_func.sdc``, ``tce_shift.sdc``    the constraints of the two modes
 ``setup_platform.py``                  the platform set-up script
-=====================================  ================================================================
+=====================================  ==============================================================
 
-The timing models cover the functional mode only, and leave out the path
-exceptions with ``-through`` or ``-to`` (the bounds between the two clocks),
-which the models' writer cannot express. Their SRAM arcs rest on the
-typical-only macro views, so every corner's model is an estimate there. The
-abstract has not been tried in a chip-level route.
+=======================  ===========================================================
+Target                   Action
+=======================  ===========================================================
+``make setup``           builds the project's view of the platform
+``make views``           writes the views and the manifest
+``make check-views``     holds the views to the final layout and to each other
+``make view-faults``     shows that check failing on views with planted faults
+=======================  ===========================================================
+
+Both SDC files source the SDC procedures of the sign-off command
+(``/opt/signoff/sdc.tcl``), which set each port budget against the mean
+clock arrival of the built tree. A chip flow that reads them needs that file.
+
+Platform set-up
+---------------
+
+The memory release in use withdrew the ``fakeram_256x128`` shape.
+``setup_platform.py`` copies the ASAP7 platform of the flow installation and
+deletes that shape's LEF, Liberty and Verilog model, then drops every line
+that names it and fails if any file still does. A netlist that instantiates
+the shape then fails to link, because no master of that name exists, and
+``make check-views`` fails on any view that names it. The chip flow must use
+a platform built the same way.
+
+From the project, ``make setup`` runs it into ``build/platform/asap7``. The
+chip runs the copy from the views with a target of its choice and then points
+``PLATFORM_DIR`` at that target::
+
+  python3 setup_platform.py --source $FLOW_HOME/platforms/asap7 --target build/platform/asap7
+
+A stamp beside the target holds the digest of the source platform and of the
+script, and a run with an unchanged digest does nothing. ``--force`` rebuilds
+regardless, and ``--digest`` prints the digest and stops. The script fails
+when the source holds no views of the withdrawn shape, because it was then
+written for another release, and when a binary file names the shape.
+
+SRAM layout
+-----------
+
+The kit gives the SRAM shapes as abstracts, Liberty and Verilog models only,
+with no layout. ``tce.gds`` therefore holds an empty cell for each shape.
+KLayout on the GDS of the r08 layout found none of these cells with a shape
+or a child cell.
+
+=====================  =========  =================
+Cell                   Copies     In ``tce.gds``
+=====================  =========  =================
+``fakeram_256x64``     8          empty cell
+``fakeram7_64x28``     4          empty cell
+``fakeram7_64x256``    2          empty cell
+``fakeregfile_64x64``  3          empty cell
+=====================  =========  =================
+
+The standard cells are in ``tce.gds`` with the kit's layout and under the
+kit's names. Pins are drawn on datatype 251 of each metal with labels on
+datatype 2, and the outline is on layer 235.
+
+The chip merges ``tce.gds`` as a further GDS file beside the kit's cell
+libraries. Its merge must allow the four names above to stay empty (the
+pattern ``fake.*``), as the block's merge does. The chip's GDS then holds
+the memories as empty cells too. The standard cells in ``tce.gds`` must come
+from the same kit release as the chip's. DRC and LVS of the memories and of
+the wiring that meets their pins cannot be checked without their layout.
+
+Parasitics and estimates
+------------------------
+
+The kit's extraction rules hold one model, so the block is extracted once
+and the three SPEF files are the same file under three names. The slow and
+fast models differ from the typical one in their cell libraries only, and no
+RC corner is covered.
+
+The SRAM views are typical-only (0.70 V, 25 °C). The figures below rest on
+them and are estimates.
+
+====================================  ==========================================================
+Figure                                Basis
+====================================  ==========================================================
+power                                 typical Liberty power of each SRAM plus 1.2 mW
+static drop                           that power
+SRAM arcs of the slow and fast model  the typical arcs, with early and late derates of 0.90 and
+                                      1.10, twice those of the standard cells
+====================================  ==========================================================
+
+Timing models
+-------------
+
+Each functional model is written in a session with only its corner loaded,
+from the functional constraints without their ``set_driving_cell`` lines,
+with the built trees propagated and the parasitics of the one extraction.
+
+=====================  =======================  ================
+Model                  Cell corner              SRAM views
+=====================  =======================  ================
+``tce_slow.lib``       SS, 0.63 V, 100 °C       typical
+``tce_typical.lib``    TT, 0.70 V, 25 °C        typical
+``tce_fast.lib``       FF, 0.77 V, 0 °C         typical
+=====================  =======================  ================
+
+Every port is registered inside the block, so a model holds setup and hold
+arcs at the inputs, clock-to-output arcs at the outputs and no arc from port
+to port. ``scan_en``, ``test_mode`` and the ignored bits
+(``n_req_data[5:0]``, ``n_req_data[63:58]`` and ``reg_addr[1:0]``) have no
+arc.
+
+The model writer leaves out path exceptions with ``-through`` or ``-to``. The
+table gives the exceptions of the functional constraints and how a model
+written from the r08 layout holds them.
+
++-----------------------------------------------+------------------------------------------------+
+| Constraint                                    | In the model                                   |
++===============================================+================================================+
+| ``set_max_delay 690 -ignore_clock_latency``   | left out, because they name ``-to``. Inside    |
+| and ``set_false_path -hold``, from            | the block they cover only the handshake        |
+| ``reg_clk`` to ``clk`` and from ``clk`` to    | crossings, which no model holds. At the ports  |
+| ``reg_clk``                                   | they touch ``scan_out[2]`` and ``scan_out[3]``,|
+|                                               | whose chains end on register-port flops, so    |
+|                                               | the models time them from ``reg_clk``. The     |
+|                                               | chip must treat ``clk`` and ``reg_clk`` as     |
+|                                               | asynchronous or cut these two outputs in       |
+|                                               | functional mode.                               |
++-----------------------------------------------+------------------------------------------------+
+| ``set_max_delay -ignore_clock_latency`` from  | held as a setup arc to ``clk`` and to          |
+| ``rst_n`` (690 ps) and ``reg_rst_n`` (5 ns)   | ``reg_clk``, counted with the block's clock    |
+|                                               | latency instead of as a delay bound            |
++-----------------------------------------------+------------------------------------------------+
+| ``set_false_path -hold`` from ``rst_n`` and   | held, as no hold arc on either reset           |
+| ``reg_rst_n``                                 |                                                |
++-----------------------------------------------+------------------------------------------------+
+| ``set_case_analysis 0`` on ``test_mode`` and  | fixed in the model, which covers the           |
+| ``scan_en``, and the disabled test clock arc  | functional mode only                           |
+| of the clock mux                              |                                                |
++-----------------------------------------------+------------------------------------------------+
+
+Shift-mode models (to be completed)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. note::
+
+   This paragraph is incomplete until the shift-mode models are built.
+
+``tce_shift_slow.lib``, ``tce_shift_typical.lib`` and ``tce_shift_fast.lib``
+are being added beside the functional models, one per corner, from the shift
+constraints. Those constraints hold no exception with ``-through`` or
+``-to``, so by the constraints alone a shift model should lose none. They
+define no ``reg_clk``, so the register-port pins will be timed on ``clk``,
+and the bound of one shift cycle on both resets will appear as setup arcs,
+as in the functional models.
