@@ -32,6 +32,9 @@ r09    a672575     make signoff from a clean       sign-off      +12.4    0.0   
 r10    5fde2f1     make signoff on a replaced      sign-off      +12.4    0.0      +3.6     58        0     87,484   11,978
                    machine; equal to r08; DRC
                    seeds 2 to 4
+r11    2b00c95     split M3 via pads, channels     final         +15.2    0.0      +1.6     16        0     86,395   11,905
+                   by pins, lifted macro row,
+                   global route without timing
 =====  ==========  ==============================  ============  =======  =======  =======  ========  ====  =======  ========
 
 Runs r05 and r06 are timed with propagated clocks after the tree and repair,
@@ -51,4 +54,6 @@ routed layout (``r06_routed``), the first whole sign-off and its IR drop
 (``r07_first_signoff``), the denser M5 grid that passed sign-off
 (``r08_signoff_pass``), the sign-off from a clean checkout
 (``r09_make_signoff``), and its repeat on a replaced machine with three more
-DRC samples (``r10_new_machine``).
+DRC samples (``r10_new_machine``), and the overflow and via-marker fixes
+(``r11_congestion_grid``). The figures of r11 are the flow's own final
+report, not the sign-off command's.
