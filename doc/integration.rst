@@ -423,17 +423,26 @@ written from the r08 layout holds them.
 | of the clock mux                              |                                                |
 +-----------------------------------------------+------------------------------------------------+
 
-Shift-mode models (to be completed)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-.. note::
-
-   This paragraph is incomplete until the shift-mode models are built.
+Shift-mode models
+~~~~~~~~~~~~~~~~~
 
 ``tce_shift_slow.lib``, ``tce_shift_typical.lib`` and ``tce_shift_fast.lib``
-are being added beside the functional models, one per corner, from the shift
-constraints. Those constraints hold no exception with ``-through`` or
-``-to``, so by the constraints alone a shift model should lose none. They
-define no ``reg_clk``, so the register-port pins will be timed on ``clk``,
-and the bound of one shift cycle on both resets will appear as setup arcs,
-as in the functional models.
+are written beside the functional models, one per corner in a session of its
+own, from the shift constraints without ``set_driving_cell``. They are valid
+only with ``test_mode`` held at 1. ``reg_clk`` gets no arcs there, and
+``scan_en`` is timed to ``clk``. The bounds on ``rst_n`` and ``reg_rst_n``
+become recovery checks against ``clk`` that count the clock insertion delay,
+which the block's bound ignores, so the model is looser there by that delay
+(about 290 ps at the slow corner). The models also add pass-through arcs from
+``rst_n`` to ``n_rd_valid`` and from ``reg_rst_n`` to ``reg_ack``.
+
+Neither model carries the timing derates of the constraints: their arcs equal
+flat timing without derates within 3 ps, so the chip must derate the arcs
+itself, and the doubled derate of the SRAMs inside the block is then lost.
+``make check-views`` holds each model's clock-to-output of ``n_rd_valid`` to
+flat timing of the final layout within 5 ps and 1%.
+
+The abstract has been read by the router in an empty test floorplan (``make
+check-abstract``): every one of the 1,290 signal pins has an access point
+and lies on a track, and every LEF pin matches the GDS shape and label of its
+name. It has not been tried in a chip-level route or at another placement.
