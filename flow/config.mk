@@ -99,6 +99,11 @@ export GLOBAL_ROUTE_ARGS     = -congestion_iterations 30 -congestion_report_iter
 export PRE_GLOBAL_ROUTE_TCL  = $(PROJECT_DIR)/flow/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/post_global_route.tcl
 
+# eco
+# a macro input under this hold slack at the fast corner gets a buffer in the ECO stage
+export TCE_ECO_MACRO_HOLD_MARGIN = 6
+export TCE_ECO_HOLD_BUFFER       = BUFx2_ASAP7_75t_L
+
 # final report
 export PRE_FINAL_REPORT_TCL  = $(PROJECT_DIR)/flow/final.tcl
 export POST_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/final_timing.tcl

@@ -26,22 +26,58 @@ proc failing_scenes { } {
   return $failing
 }
 
+# macro inputs short of the hold margin at the fast corner, in either mode
+proc thin_macro_inputs { margin } {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { ![[$inst getMaster] isBlock] } {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if { [$iterm isInputSignal] && [$iterm getNet] ne "NULL" } {
+        lappend pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+  }
+  set thin {}
+  foreach path [find_timing_paths -path_delay min -to $pins -scenes {fast shift_fast} \
+                  -group_path_count 10000 -endpoint_path_count 1 -slack_max $margin] {
+    set pin [get_full_name [get_property $path endpoint]]
+    if { $pin ni $thin } {
+      lappend thin $pin
+    }
+  }
+  return $thin
+}
+
 # timing of the routed design
 # the database is written only after an edit: extraction drops the router's patches, which a
 # new detailed route puts back
 extracted_timing $::env(RESULTS_DIR)/5_4_eco_before.spef
 stage_report routed
 set failing [failing_scenes]
-if { ![llength $failing] } {
+
+# the sign-off extraction gave an address-tag macro input 4.0 ps less hold slack at the fast corner
+# than this one (run r12), so each macro input under the margin gets a buffer ahead of it
+set margin $::env(TCE_ECO_MACRO_HOLD_MARGIN)
+set thin [thin_macro_inputs $margin]
+if { ![llength $failing] && ![llength $thin] } {
   puts "eco: every scene meets setup and hold, the routed design stands"
   exit
 }
-puts "eco: repair in [join $failing {, }]"
+puts "eco: repair in [join $failing {, }]; [llength $thin] macro inputs under $margin ps of hold"
 
 # incremental repair
 # fillers make way for new cells, and only the nets whose pins moved are routed again
 remove_fillers
 global_route -start_incremental
+set count 0
+foreach pin $thin {
+  incr count
+  insert_buffer -buffer_cell $::env(TCE_ECO_HOLD_BUFFER) -load_pins [get_pins $pin] \
+    -buffer_name eco_hold_$count -net_name eco_hold_$count
+  puts "eco: hold buffer before $pin"
+}
 repair_design_helper
 repair_timing_helper
 detailed_placement

@@ -48,7 +48,8 @@ check-faults:
 
 # the routed layout: no router violation, and slack with extracted parasitics in every scene
 check-routed:
-	$(PYTHON) scripts/check_routed.py --route-log $(LOGS)/5_2_route.log --final-log $(LOGS)/6_report.log
+	$(PYTHON) scripts/check_routed.py --route-log $(LOGS)/5_2_route.log --eco-log $(LOGS)/5_4_eco.log \
+	  --final-log $(LOGS)/6_report.log
 
 equivalence-final:
 	$(MAKE) --no-print-directory equivalence EQ_LAYOUT=$(abspath $(RESULTS))/6_final.odb

@@ -15,6 +15,7 @@ SCENES = [("func", "slow"), ("func", "fast"), ("shift", "slow"), ("shift", "fast
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--route-log", type=Path, required=True)
+    parser.add_argument("--eco-log", type=Path, required=True)
     parser.add_argument("--final-log", type=Path, required=True)
     args = parser.parse_args()
     items = Items("routed")
@@ -25,6 +26,16 @@ def main():
         items.add("drc", int(counts[-1]) == 0, f"{counts[-1]} router violations")
     else:
         items.add("drc", False, f"no violation count in {args.route_log}")
+
+    # the ECO stage either leaves the routed design as it stands or routes its edits again
+    text = args.eco_log.read_text() if args.eco_log.is_file() else ""
+    counts = re.findall(r"Number of violations = (\d+)", text)
+    if counts:
+        items.add("eco/drc", int(counts[-1]) == 0, f"{counts[-1]} router violations after the ECO")
+    elif "the routed design stands" in text:
+        items.add("eco/drc", True, "no ECO edit, the routed design stands")
+    else:
+        items.add("eco/drc", False, f"neither a violation count nor a verdict in {args.eco_log}")
 
     # slack of each scene, with extracted parasitics
     text = args.final_log.read_text() if args.final_log.is_file() else ""

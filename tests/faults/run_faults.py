@@ -153,13 +153,28 @@ def main():
     (routed / "final.log").write_text("".join(
         f"final: {mode:5} {corner} setup wns {setup:>7} tns       0.0  hold wns {hold:>7} tns       0.0 ps\n"
         for mode, corner, setup, hold in scenes))
+    (routed / "eco.log").write_text("eco: every scene meets setup and hold, the routed design stands\n")
     expect("routed check on a hold miss",
-           [sys.executable, "scripts/check_routed.py", "--route-log", str(routed / "route.log"), "--final-log", str(routed / "final.log")],
+           [sys.executable, "scripts/check_routed.py", "--route-log", str(routed / "route.log"),
+            "--eco-log", str(routed / "eco.log"), "--final-log", str(routed / "final.log")],
            [r"^FAIL  routed/hold/func/fast\s+worst -4.6 ps"], report)
     (routed / "empty.log").write_text("")
     expect("routed check on a log without a count",
-           [sys.executable, "scripts/check_routed.py", "--route-log", str(routed / "empty.log"), "--final-log", str(routed / "final.log")],
+           [sys.executable, "scripts/check_routed.py", "--route-log", str(routed / "empty.log"),
+            "--eco-log", str(routed / "eco.log"), "--final-log", str(routed / "final.log")],
            [r"^FAIL  routed/drc\s+no violation count"], report)
+
+    # routed check on an ECO route that ends with violations, and on an ECO log without a verdict
+    (routed / "eco_violations.log").write_text("[INFO DRT-0199]   Number of violations = 0.\n"
+                                               "[INFO DRT-0199]   Number of violations = 3.\n")
+    expect("routed check on an ECO route with violations",
+           [sys.executable, "scripts/check_routed.py", "--route-log", str(routed / "route.log"),
+            "--eco-log", str(routed / "eco_violations.log"), "--final-log", str(routed / "final.log")],
+           [r"^FAIL  routed/eco/drc\s+3 router violations after the ECO"], report)
+    expect("routed check on an ECO log without a verdict",
+           [sys.executable, "scripts/check_routed.py", "--route-log", str(routed / "route.log"),
+            "--eco-log", str(routed / "empty.log"), "--final-log", str(routed / "final.log")],
+           [r"^FAIL  routed/eco/drc\s+neither a violation count nor a verdict"], report)
 
     # worst paths from a run folder whose setup report stops inside a path and whose hold report is missing
     if args.placed_check:
