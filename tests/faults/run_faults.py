@@ -207,6 +207,23 @@ def main():
                 "--logs", str(out / "worst_paths" / "logs")],
                [r"^FAIL  \S+/SS/setup.rpt ends inside a path", r"^FAIL  no file \S+/FF/hold.rpt"], report)
 
+    # window count on a DRC folder without clips, and on a clip with no shape inside the die
+    drc_folder = out / "drc_windows"
+    (drc_folder / "empty").mkdir(parents=True, exist_ok=True)
+    expect("window count on a folder without clips",
+           [sys.executable, "scripts/drc_windows.py", str(drc_folder / "empty")],
+           [r"^FAIL  \S+empty: no window clips"], report)
+    blank = drc_folder / "blank"
+    blank.mkdir(exist_ok=True)
+    layout = subprocess.run([sys.executable, "-c", (
+        "import klayout.db as db, sys\n"
+        "layout = db.Layout(); layout.dbu = 0.00025; top = layout.create_cell('tce')\n"
+        "top.shapes(layout.layer(235, 0)).insert(db.DBox(0, 0, 363.852, 92.61))\n"
+        "layout.write(sys.argv[1])\n"), str(blank / "window0.gds")])
+    expect("window count on a clip with no shape",
+           [sys.executable, "scripts/drc_windows.py", str(blank)],
+           [r"^FAIL  \S+blank: window0.gds holds no shape outside the die boundary"], report)
+
     # final figures with too many SLVT cells, a late clock and a core off the frozen outline
     final = out / "final"
     final.mkdir(exist_ok=True)

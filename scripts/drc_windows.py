@@ -1,0 +1,97 @@
+#!/usr/bin/env python3
+"""Count the die windows that the sign-off DRC samples of one or more runs have covered."""
+
+import argparse
+import math
+import re
+import sys
+from pathlib import Path
+
+import klayout.db as db
+
+WINDOW_UM = 10.0
+BOUNDARY = (235, 0)
+
+
+def window_of(path, columns, rows, pitch_x, pitch_y):
+    layout = db.Layout()
+    layout.read(str(path))
+    top = layout.top_cell()
+    xs, ys = [], []
+    for index in layout.layer_indexes():
+        info = layout.get_info(index)
+        if (info.layer, info.datatype) == BOUNDARY:
+            continue
+        for shape in top.shapes(index).each():
+            center = shape.dbbox().center()
+            xs.append(center.x)
+            ys.append(center.y)
+    if not xs:
+        raise ValueError(f"{path.name} holds no shape outside the die boundary")
+
+    # a clip keeps every shape that touches its window whole, so a few long wires reach far
+    # beyond it; the median of the shape centres still lies inside the window
+    xs.sort()
+    ys.sort()
+    column = int(xs[len(xs) // 2] // pitch_x)
+    row = int(ys[len(ys) // 2] // pitch_y)
+    if not (0 <= column < columns and 0 <= row < rows):
+        raise ValueError(f"{path.name} centre lies outside the die")
+    return column, row
+
+
+def die_of(path):
+    layout = db.Layout()
+    layout.read(str(path))
+    index = layout.find_layer(*BOUNDARY)
+    if index is None:
+        raise ValueError(f"{path.name} has no die boundary on {BOUNDARY[0]}/{BOUNDARY[1]}")
+    box = layout.top_cell().dbbox_per_layer(index)
+    if box.empty():
+        raise ValueError(f"{path.name} has an empty die boundary")
+    return box.width(), box.height()
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("folders", nargs="+", type=Path, help="drc folders of sign-off runs")
+    args = parser.parse_args()
+
+    covered = set()
+    total = None
+    failed = False
+    for folder in args.folders:
+        clips = sorted(folder.glob("window*.gds"), key=lambda path: int(re.sub(r"\D", "", path.stem) or 0))
+        if not clips:
+            print(f"FAIL  {folder}: no window clips")
+            failed = True
+            continue
+        width, height = die_of(clips[0])
+        columns, rows = math.ceil(width / WINDOW_UM - 1e-6), math.ceil(height / WINDOW_UM - 1e-6)
+        if total is not None and total != columns * rows:
+            print(f"FAIL  {folder}: a die of {columns} x {rows} windows, unlike the folders before it")
+            failed = True
+            continue
+        total = columns * rows
+        pitch_x, pitch_y = width / columns, height / rows
+        windows = set()
+        for clip in clips:
+            try:
+                windows.add(window_of(clip, columns, rows, pitch_x, pitch_y))
+            except ValueError as error:
+                print(f"FAIL  {folder}: {error}")
+                failed = True
+        if len(windows) != len(clips):
+            print(f"FAIL  {folder}: {len(clips)} clips name only {len(windows)} windows")
+            failed = True
+        new = len(windows - covered)
+        covered |= windows
+        print(f"{folder}: {len(windows)} of {total} windows, {new} not in the folders before it")
+
+    if total:
+        print(f"covered: {len(covered)} of {total} windows ({100.0 * len(covered) / total:.1f}% of the die)")
+    return 1 if failed or not total else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
