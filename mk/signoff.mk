@@ -91,3 +91,14 @@ worst-paths:
 	$(PYTHON) scripts/worst_paths.py --run $(SIGNOFF_OUT) --sdc $(SDC_FUNC) \
 	  --slow-libs $(SLOW_CELL_LIBS) $(MACRO_LIBS) --fast-libs $(FAST_CELL_LIBS) $(MACRO_LIBS) \
 	  --threads $(SIGNOFF_THREADS) --logs $(CHECK_DIR)/worst_paths
+
+# another draw of the DRC windows, and the die windows that the draws in build/ have covered
+DRC_SEED ?= 2
+DRC_FOLDERS ?= $(wildcard $(BUILD)/signoff/tce/drc $(CHECK_DIR)/drc_seed*/drc)
+
+.PHONY: drc-seed drc-windows
+drc-seed:
+	signoff run $(SIGNOFF_CONFIG) --only drc --seed $(DRC_SEED) -j $(SIGNOFF_FULL_THREADS) --out $(CHECK_DIR)/drc_seed$(DRC_SEED)
+
+drc-windows:
+	$(PYTHON) scripts/drc_windows.py $(DRC_FOLDERS)
