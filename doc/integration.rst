@@ -3,10 +3,11 @@ Integration notes
 
 The chip places four copies of ``tce``, one beside each memory controller.
 Every copy is the same hard block with one layout and one set of views. The
-present layout is that of run r08 (commit 8a30221), which run r10 rebuilt
-exactly. A figure marked "run r08" is taken from the run records. A figure
-marked "r08 layout" was measured on the built files of that layout with the
-project's constraints and scripts. The ports and the behaviour seen at them
+present layout is that of run r13, built by the flow of commit 1dc2409 and
+recorded at commit 911c4dc with the same final database and views. A figure
+marked "run r13" is taken from the run records. A figure marked "r13 layout"
+was measured on the built files of that layout with the project's
+constraints and scripts. The ports and the behaviour seen at them
 are specified in the Tulear-TCE interface, and the construction of the block
 in the Tulear-TCE specification.
 
@@ -23,13 +24,13 @@ Signal pins sit on three edges, grouped by their neighbour. Every pin is
 and M5 tracks, 0.012 um off a 0.048 um grid from the block origin.
 
 =====  =====  ======  =======================  ========================================
-Edge   Layer  Pins    Span (um, r08 layout)    Ports, west to east or bottom to top
+Edge   Layer  Pins    Span (um, r13 layout)    Ports, west to east or bottom to top
 =====  =====  ======  =======================  ========================================
-north  M5     607     x 21.900 to 333.612      ``n_req_*``, ``n_wv_*``, ``clk`` and
+north  M5     607     x 21.900 to 329.100      ``n_req_*``, ``n_wv_*``, ``clk`` and
                                                ``rst_n`` at x 183.5, ``n_wt_*``,
                                                ``n_rd_*``
-south  M5     568     x 48.876 to 349.452      ``s_mreq_*``, ``s_mwd_*``, ``s_mrd_*``
-west   M4     115     y 31.116 to 90.924       ``reg_*`` (with ``reg_clk`` and
+south  M5     568     x 46.476 to 350.412      ``s_mreq_*``, ``s_mwd_*``, ``s_mrd_*``
+west   M4     115     y 32.172 to 90.732       ``reg_*`` (with ``reg_clk`` and
                                                ``reg_rst_n``), then ``scan_*`` and
                                                ``test_mode``
 east   none
@@ -136,14 +137,13 @@ have views at that corner only. The power is that of the functional mode at
 ====================================  ===============================  ===================
 Figure                                Value                            Source
 ====================================  ===============================  ===================
-power of one copy                     121.3 mW                         run r08
-of which the 17 SRAMs                 100.7 mW                         run r07 (r06
-                                                                       layout)
-supply current of one copy            173.3 mA (121.3 mW at 0.70 V)    run r08
-supply current of four copies         693 mA                           run r08
-even share per M9 strap               5.3 mA (VDD), 5.1 mA (VSS)       run r08
-static drop inside the block          2.10% (14.7 mV) on VDD,          run r08, limit 3%
-                                      1.98% (13.9 mV) on VSS
+power of one copy                     121.2 mW                         run r13
+of which the 17 SRAMs                 100.7 mW                         run r13
+supply current of one copy            173.1 mA (121.2 mW at 0.70 V)    run r13
+supply current of four copies         692 mA                           run r13
+even share per M9 strap               5.2 mA (VDD), 5.1 mA (VSS)       run r13
+static drop inside the block          2.05% (14.4 mV) on VDD,          run r13, limit 3%
+                                      2.02% (14.1 mV) on VSS
 ====================================  ===============================  ===================
 
 The power counts each SRAM at its Liberty power plus 1.2 mW, which holds
@@ -186,30 +186,30 @@ Ports                                          Clock        Outside      Outside
 The chip's tree balances the clock at the neighbouring flops against the mean
 register arrival of each copy, given below with the range over all clock
 pins of registers, clock gates and macros. Derates are included. The latest
-``clk`` sink at the slow and typical corners is the clock pin of the pending
-table.
+``clk`` sink at all three corners is the clock pin of the pending table.
 
 =================  ======  =====================  ===================  ========================
 Clock, mode        Corner  Earliest sink (ps)     Latest sink (ps)     Mean register arrival
                                                                        (ps)
 =================  ======  =====================  ===================  ========================
-``clk``, func      SS      261.6                  340.6                292.7
-``clk``, func      TT      193.6                  251.9                218.5
-``clk``, func      FF      155.1                  204.2                176.6
-``reg_clk``, func  SS      137.4                  160.9                149.4
-``reg_clk``, func  TT      102.8                  121.5                112.2
-``reg_clk``, func  FF      83.8                   99.6                 91.8
-``clk``, shift     SS      257.9                  340.6                292.6
-``clk``, shift     TT      193.6                  251.9                218.5
-``clk``, shift     FF      155.1                  204.2                176.6
+``clk``, func      SS      226.2                  310.5                256.1
+``clk``, func      TT      170.8                  233.8                193.4
+``clk``, func      FF      139.1                  190.9                158.5
+``reg_clk``, func  SS      81.0                   97.1                 89.0
+``reg_clk``, func  TT      59.5                   71.6                 65.3
+``reg_clk``, func  FF      47.4                   57.2                 52.0
+``clk``, shift     SS      220.4                  310.5                256.0
+``clk``, shift     TT      167.2                  233.8                193.3
+``clk``, shift     FF      137.2                  190.9                158.4
 =================  ======  =====================  ===================  ========================
 
-All figures in this table are of the r08 layout, at the corners of the timing
-models below. The slow and fast ``clk`` figures and the slow ``reg_clk``
-figures equal those recorded by run r08. The timing models carry the same
-trees as clock-tree-path arcs on ``clk`` and ``reg_clk``. The insertion delay
-and skew of each tree are bounded in the Tulear-TCE specification, section
-Power grid and clock, and a later layout is held to those bounds.
+All figures in this table are of the r13 layout, at the corners of the timing
+models below. The earliest and latest sinks at the slow and fast corners
+equal those that ``make check-final`` reports on that layout. The timing
+models carry the same trees as clock-tree-path arcs on ``clk`` and
+``reg_clk``. The insertion delay and skew of each tree are bounded in the
+Tulear-TCE specification, section Power grid and clock, and a later layout is
+held to those bounds.
 
 Resets
 ------
@@ -256,7 +256,7 @@ In functional operation ``test_mode`` and ``scan_en`` must be held at 0, and
 Item                   Value
 =====================  ===================================================================
 chains                 16, chain i from ``scan_in[i]`` to ``scan_out[i]``, on the west edge
-length                 865 flops, 866 in chains 2, 7 and 13, 13,843 in all (run r08)
+length                 865 flops, 866 in chains 2, 7 and 13, 13,843 in all (r13 layout)
 shift clock            ``clk`` at 10 ns (100 MHz), ``test_mode`` at 1
 shift enable           ``scan_en``, high to shift
 polarity               each flop shifts from the inverted output of the one before it, and
@@ -330,7 +330,7 @@ SRAM layout
 
 The kit gives the SRAM shapes as abstracts, Liberty and Verilog models only,
 with no layout. ``tce.gds`` therefore holds an empty cell for each shape.
-KLayout on the GDS of the r08 layout found none of these cells with a shape
+KLayout on the GDS of the r13 layout found none of these cells with a shape
 or a child cell.
 
 =====================  =========  =================
@@ -396,7 +396,7 @@ arc.
 
 The model writer leaves out path exceptions with ``-through`` or ``-to``. The
 table gives the exceptions of the functional constraints and how a model
-written from the r08 layout holds them.
+written from the r13 layout holds them.
 
 +-----------------------------------------------+------------------------------------------------+
 | Constraint                                    | In the model                                   |
@@ -404,11 +404,11 @@ written from the r08 layout holds them.
 | ``set_max_delay 690 -ignore_clock_latency``   | left out, because they name ``-to``. Inside    |
 | and ``set_false_path -hold``, from            | the block they cover only the handshake        |
 | ``reg_clk`` to ``clk`` and from ``clk`` to    | crossings, which no model holds. At the ports  |
-| ``reg_clk``                                   | they touch ``scan_out[2]`` and ``scan_out[3]``,|
+| ``reg_clk``                                   | they touch ``scan_out[1]`` to ``scan_out[3]``, |
 |                                               | whose chains end on register-port flops, so    |
 |                                               | the models time them from ``reg_clk``. The     |
 |                                               | chip must treat ``clk`` and ``reg_clk`` as     |
-|                                               | asynchronous or cut these two outputs in       |
+|                                               | asynchronous or cut these three outputs in     |
 |                                               | functional mode.                               |
 +-----------------------------------------------+------------------------------------------------+
 | ``set_max_delay -ignore_clock_latency`` from  | held as a setup arc to ``clk`` and to          |
@@ -431,10 +431,11 @@ are written beside the functional models, one per corner in a session of its
 own, from the shift constraints without ``set_driving_cell``. They are valid
 only with ``test_mode`` held at 1. ``reg_clk`` gets no arcs there, and
 ``scan_en`` is timed to ``clk``. The bounds on ``rst_n`` and ``reg_rst_n``
-become recovery checks against ``clk`` that count the clock insertion delay,
+become setup checks (``setup_rising``) against ``clk`` that count the clock insertion delay,
 which the block's bound ignores, so the model is looser there by that delay
-(about 290 ps at the slow corner). The models also add pass-through arcs from
-``rst_n`` to ``n_rd_valid`` and from ``reg_rst_n`` to ``reg_ack``.
+(about 250 ps at the slow corner). The models also add pass-through arcs from
+``rst_n`` to ``n_rd_valid`` and ``n_wt_valid``, and from ``reg_rst_n`` to
+``reg_ack``.
 
 Neither model carries the timing derates of the constraints: their arcs equal
 flat timing without derates within 3 ps, so the chip must derate the arcs

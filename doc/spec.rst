@@ -582,6 +582,21 @@ The constraints set no clock-path slew limit, so the clock slew is held by
 the sign-off clock-pin rule (60 ps at the typical corner) and Liberty's
 limits, and no separate slew measurement is made.
 
+Hold margins
+------------
+
+Hold is repaired after the tree and after global routing with a margin of
+2 ps at the fast corner, on top of the constraints' 8 ps hold uncertainty.
+A wider margin buffered thousands of scan shift paths between neighbouring
+flops that meet hold at sign-off.
+
+The macro inputs need more. Their 50 ps hold time leaves them the thinnest
+margin after repair, and the sign-off extraction read an address-tag macro
+input 4.0 ps worse than the flow's own (run r12). The ECO stage on the routed
+layout therefore gives every macro input with under 6 ps of hold at the fast
+corner a buffer ahead of it, which is that gap plus the repair margin. Three
+inputs took one in the released layout (run r13).
+
 RTL freeze
 ----------
 
