@@ -90,7 +90,7 @@ Mutants and coverage
 --------------------
 
 The mutation check of the sign-off command catches 29 of 30 mutants over all
-modules and 18 of 20 in control logic. The chip enables of a tag-data macro,
+modules and 18 of 20 in control logic (runs r13 and r14). The chip enables of a tag-data macro,
 of the low key macro and of a holding-buffer bank stuck at 1 add reads whose
 data no output uses, and the macro-enable check catches each of them in the
 first idle cycles after reset. Three survivors change nothing that the ports
@@ -149,6 +149,33 @@ not capture; and the reset run checks that outputs are known, not their
 values. The data outputs ``s_mreq_write`` and ``scan_out`` stay unknown after
 reset in functional mode, which the interface allows, since they are read
 only under ``s_mreq_valid`` and in test mode.
+
+Routed check
+------------
+
+``make check-routed`` reads the flow's logs. It fails on a router violation
+left by detailed routing or by the ECO stage's own detailed route, on an ECO
+log that gives neither a violation count nor the verdict that the routed
+design stands, and on negative setup or hold slack in any mode and corner of
+the final report, which times the extracted layout. Its bad inputs in
+``make check-faults`` are a hold miss, a routing log without a count, an ECO
+route that ends with violations and an ECO log without a verdict.
+
+The flow's extraction is not the sign-off command's. On the r11 layout they
+differed by 4.0 ps of hold at an address-tag macro input (run r12), so a
+layout that passes this check can still fail at sign-off by that much. The
+ECO stage keeps 6 ps at the macro inputs for that reason, as derived in the
+specification's section Hold margins.
+
+DRC sample coverage
+-------------------
+
+The sign-off command runs its DRC deck on 74 of the die's 370 windows of
+10 um, drawn by the seed. ``make drc-seed DRC_SEED=N`` draws another sample
+into a folder of its own, and ``make drc-windows`` maps the window clips of
+every DRC folder in the build to their windows and prints their union. It
+fails on a folder without clips and on a clip with no shape, which
+``make check-faults`` shows.
 
 Placement check
 ---------------

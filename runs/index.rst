@@ -35,6 +35,16 @@ r10    5fde2f1     make signoff on a replaced      sign-off      +12.4    0.0   
 r11    2b00c95     split M3 via pads, channels     final         +15.2    0.0      +1.6     16        0     86,395   11,905
                    by pins, lifted macro row,
                    global route without timing
+r12    26cadb3     whole sign-off of the r11       sign-off      +21.1    0.0      -2.4     16        0     86,395   11,905
+                   layout: hold at a tag macro
+                   input, fails
+r13    1dc2409     ECO buffers at thin macro       sign-off      +19.6    0.0      +6.4     16        0     87,457   11,961
+                   inputs; SIGNOFF PASS, new
+                   record (commit 911c4dc)
+r14    911c4dc     release run (--release),        sign-off      +19.6    0.0      +6.4     16        0     87,457   11,961
+                   record passes; release 1.0
+r15    911c4dc     make signoff from a fresh       sign-off      +19.6    0.0      +6.4     16        0     87,457   11,961
+                   clone; equal to r14
 =====  ==========  ==============================  ============  =======  =======  =======  ========  ====  =======  ========
 
 Runs r05 and r06 are timed with propagated clocks after the tree and repair,
@@ -44,9 +54,10 @@ parasitics, and its overflow is that of global routing before detailed
 routing cleared it.
 
 Runs r07 to r10 are whole runs of the sign-off command. The figures of r08,
-which r09 and r10 repeated exactly, are in ``signoff.csv``, which ``signoff run --record`` writes (``make
-signoff-record``), and which a later whole run without ``--record`` is compared
-with.
+which r09 and r10 repeated exactly, stood in ``signoff.csv`` until run r13
+replaced them. ``signoff run --record`` writes that file (``make
+signoff-record``), and every later whole run without ``--record`` is compared
+with it.
 
 Records: the first placement and the round-unit decision (``r01_r03_round_unit``),
 the first clock tree and global route (``r05_global_route``), the first
@@ -54,6 +65,10 @@ routed layout (``r06_routed``), the first whole sign-off and its IR drop
 (``r07_first_signoff``), the denser M5 grid that passed sign-off
 (``r08_signoff_pass``), the sign-off from a clean checkout
 (``r09_make_signoff``), and its repeat on a replaced machine with three more
-DRC samples (``r10_new_machine``), and the overflow and via-marker fixes
-(``r11_congestion_grid``). The figures of r11 are the flow's own final
-report, not the sign-off command's.
+DRC samples (``r10_new_machine``), the overflow and via-marker fixes
+(``r11_congestion_grid``), the hold miss of the r11 layout and the ECO that
+closed it (``r12_r13_hold_eco``), and release 1.0 with its repeat from a
+fresh clone (``r14_release``). The figures of r11 are the flow's own final
+report, not the sign-off command's. Runs r12 to r15 are whole runs of the
+sign-off command. Run r13 wrote ``signoff.csv``, and r14 and r15 passed the
+record check against it.
