@@ -135,7 +135,7 @@ Run                     Contents
                         the synchronized release
 ======================  ======================================================================
 
-Both pass on the final netlist of run r08 (30,797 bits compared, no
+Both pass on the final netlist of run r15 (30,797 bits compared, no
 mismatch, no unknown, and the seven handshake outputs known from the first
 cycle). ``make gate-faults`` plants eight faults in copies of the netlist (a
 scan input tied low, two swapped scan inputs, an extra inverter, a stuck scan
