@@ -544,8 +544,9 @@ The SRAMs set the M5 straps. The sign-off power check takes each SRAM at its
 Liberty power plus 1.2 mW (5.2 mW, and 9.1 mW for a register file), against
 about 20 mW for all standard cells together, and a 14.6 um wide address-tag
 macro meets only the M5 straps that cross it. With the stock 0.12 um straps
-at 5.4 um the tag macros dropped 30 mV (4.35%, run r07), and the denser,
-wider straps bring the block to 2.10% (run r08). M5 carried 16.5% of the
+at 5.4 um the tag macros dropped 30 mV (4.35%, run r07). The denser, wider
+straps bring the block to 2.10% (run r08), and to 2.05% in the released
+layout with its split via pads (run r14). M5 carried 16.5% of the
 signal wiring in run r06, so the straps cost no routing room that was in use.
 
 The clock enters at the middle of the north edge. A hand-placed trunk of a

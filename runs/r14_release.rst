@@ -183,3 +183,23 @@ Step                        Result
 ``gate-faults``             8 faults caught, and both clean netlists pass
 ``view-faults``             17 of 17
 ==========================  =====================================================
+
+Weaknesses found
+----------------
+
+* The don't-use list of the flow names every ``*xp*`` cell, and synthesis
+  honours it (none in the synthesized netlist), but the placement stage's
+  repair brought such cells in: 9,807 INVxp33 and 434 HB1xp67 in the placed
+  layout, 9,663 and 1,594 in the released one (the ECO's hold buffers among
+  the latter). No requirement or limit names these cells, and the sign-off
+  passes with them. Which call of the layout tool's repair ignores the list
+  was not found.
+* The GATE.ACTIVE.S.4 marker of the r08 sample lies inside the one AO211x2
+  cell of that layout, where the cell's second gate stands 5 nm from its own
+  n-type active against 9 nm in the kit's design rule manual. The cell's
+  west neighbour has no active shape, and 134 other SLVT cells with the same
+  kind of neighbour in the same sample have no marker, so the cell's own
+  layout gives it, not its placement. The released layout has no AO211x2,
+  and the marker does not appear in its samples.
+* The flow's extraction and the sign-off command's differ by a few
+  picoseconds of hold (4.0 ps at an address-tag macro input in run r12).
