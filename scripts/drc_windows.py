@@ -55,6 +55,7 @@ def die_of(path):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("folders", nargs="+", type=Path, help="drc folders of sign-off runs")
+    parser.add_argument("--uncovered", action="store_true", help="list the windows that no sample has covered")
     args = parser.parse_args()
 
     covered = set()
@@ -90,6 +91,12 @@ def main():
 
     if total:
         print(f"covered: {len(covered)} of {total} windows ({100.0 * len(covered) / total:.1f}% of the die)")
+    if total and args.uncovered:
+        for column in range(columns):
+            for row in range(rows):
+                if (column, row) not in covered:
+                    print(f"uncovered: window x {column * pitch_x:.2f} to {(column + 1) * pitch_x:.2f}, "
+                          f"y {row * pitch_y:.2f} to {(row + 1) * pitch_y:.2f} um")
     return 1 if failed or not total else 0
 
 
