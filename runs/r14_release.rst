@@ -184,6 +184,36 @@ Step                        Result
 ``view-faults``             17 of 17
 ==========================  =====================================================
 
+DRC samples
+-----------
+
+The sign-off command runs its DRC deck on 74 of the 370 windows of 10 um,
+drawn by the seed. Beside the default draw of runs r13 to r15, ``make
+drc-seed`` drew seeds 2 to 12, 17 to 20 and 22 to 24 on the same layout
+(commit 911c4dc), each with ``--only drc`` and a folder of its own. All 18
+passed with no violation, with 46,591 to 51,273 markers in the stock rule
+classes each. No sample holds a marker of V2.M3.AUX.2 or GATE.ACTIVE.S.4.
+``make drc-windows`` on the 19 folders::
+
+  (drc folder of run r14): 74 of 370 windows, 74 not in the folders before it
+  build/so/drc_seed2/drc: 74 of 370 windows, 58 not in the folders before it
+  build/so/drc_seed3/drc: 74 of 370 windows, 30 not in the folders before it
+  ...
+  build/so/drc_seed23/drc: 74 of 370 windows, 0 not in the folders before it
+  build/so/drc_seed24/drc: 74 of 370 windows, 1 not in the folders before it
+  covered: 276 of 370 windows (74.6% of the die)
+
+The script names a clip's window by the span of the clip's shapes, since
+the command does not print the windows. In every folder the 74 clips named
+74 distinct windows. Of the 94 windows that no draw reached, 48 lie wholly
+over SRAM macros and 44 partly, mostly the bottom and top windows of the
+macro row. The SRAMs are empty cells in the GDS, so only the grid and the
+wires above them are unchecked there. Of the 208 windows with no macro in
+them, 206 were checked. The two that were not are the north-west corner of
+the die (x 0 to 9.8 um, y 83.4 to 92.6 um) and x 98.3 to 108.2 um at the
+south edge (y 0 to 9.3 um). The last four draws added three new windows
+between them, so further seeds were not run.
+
 Weaknesses found
 ----------------
 

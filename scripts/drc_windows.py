@@ -17,24 +17,34 @@ def window_of(path, columns, rows, pitch_x, pitch_y):
     layout = db.Layout()
     layout.read(str(path))
     top = layout.top_cell()
-    xs, ys = [], []
+    lefts, rights, bottoms, tops = [], [], [], []
     for index in layout.layer_indexes():
         info = layout.get_info(index)
         if (info.layer, info.datatype) == BOUNDARY:
             continue
         for shape in top.shapes(index).each():
-            center = shape.dbbox().center()
-            xs.append(center.x)
-            ys.append(center.y)
-    if not xs:
+            box = shape.dbbox()
+            lefts.append(box.left)
+            rights.append(box.right)
+            bottoms.append(box.bottom)
+            tops.append(box.top)
+    if not lefts:
         raise ValueError(f"{path.name} holds no shape outside the die boundary")
 
-    # a clip keeps every shape that touches its window whole, so a few long wires reach far
-    # beyond it; the median of the shape centres still lies inside the window
-    xs.sort()
-    ys.sort()
-    column = int(xs[len(xs) // 2] // pitch_x)
-    row = int(ys[len(ys) // 2] // pitch_y)
+    # a clip keeps every shape that touches its window whole, so long wires reach far beyond it,
+    # but nearly every shape reaches into the window: the span from the low right edges to the
+    # high left edges lies inside the window and its margin; the outer 5% are left out, because
+    # a few clips also hold a cell far from their window
+    rights.sort()
+    lefts.sort()
+    tops.sort()
+    bottoms.sort()
+    low = len(lefts) // 20
+    high = len(lefts) - 1 - low
+    center_x = (rights[low] + lefts[high]) / 2
+    center_y = (tops[low] + bottoms[high]) / 2
+    column = int(center_x // pitch_x)
+    row = int(center_y // pitch_y)
     if not (0 <= column < columns and 0 <= row < rows):
         raise ValueError(f"{path.name} centre lies outside the die")
     return column, row
