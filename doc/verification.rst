@@ -173,9 +173,12 @@ DRC sample coverage
 The sign-off command runs its DRC deck on 74 of the die's 370 windows of
 10 um, drawn by the seed. ``make drc-seed DRC_SEED=N`` draws another sample
 into a folder of its own, and ``make drc-windows`` maps the window clips of
-every DRC folder in the build to their windows and prints their union. It
-fails on a folder without clips and on a clip with no shape, which
-``make check-faults`` shows.
+every DRC folder in the build to their windows and prints their union. The
+command does not print its windows, so the script names a clip's window by
+the span of the clip's shapes, and fails when two clips of one folder name
+the same window. It also fails on a folder without clips and on a clip with
+no shape, which ``make check-faults`` shows. The draws of release 1.0 are
+counted in its record.
 
 Placement check
 ---------------
