@@ -167,6 +167,44 @@ layout that passes this check can still fail at sign-off by that much. The
 ECO stage keeps 6 ps at the macro inputs for that reason, as derived in the
 specification's section Hold margins.
 
+Don't-use check
+---------------
+
+``make check-dont-use`` reads the components of the final layout and of the
+floorplan stage's layout, which holds the netlist as the scan swap left it.
+A final cell whose master matches a pattern of the flow's don't-use list
+fails unless the floorplan layout holds the same instance with the same
+master. Two kinds of listed cells pass that way and are meant to: the scan
+flops (SDFHx1, SDFHx2 and SDFHx3), which the scan swap puts in place of each
+plain flop by name, and the clock gates (ICGx2) that the RTL instantiates. A
+scan flop that a repair later resizes fails, because the list bars every
+repair's choice. The cells of the flow's fill list are left out, since the
+fill stage takes no don't-use list and needs FILLERxp5, which the list names,
+for gaps of one site. The check also fails on a missing layout, a layout
+without a COMPONENTS section, a component that it cannot read and an empty
+list or fill list.
+
+The release 1.0 layout (run r14) fails it with 20,137 cells chosen after the
+floorplan, 19,312 logic cells and 825 resized scan flops. Of these, 3,819 were
+added after the floorplan and 16,318 were resized from another master. The
+13,062 scan flops and clock gates kept from the scan netlist pass.
+
+=================  =======  ===================================================
+Pattern            Cells    Largest masters (both threshold voltages)
+=================  =======  ===================================================
+``*x1p*_ASAP7*``   8        NAND2x1p5 5, NOR2x1p5 3
+``*xp*_ASAP7*``    19,304   INVxp33 9,737, INVxp67 2,267, HB1xp67 1,810
+``SDF*``           825      SDFHx2 388, SDFHx1 354, SDFHx4 77, SDFHx3 6
+``ICG*``           0
+``DFFHQx4*``       0
+=================  =======  ===================================================
+
+Its bad inputs in ``make check-faults`` are copies of the placed layout with a
+logic cell turned into INVxp33, with a scan flop resized from SDFHx1 to
+SDFHx4, without the COMPONENTS section and with a component cut short, each
+judged against the unchanged placed layout, and a run without a list, fill
+cells or floorplan layout.
+
 DRC sample coverage
 -------------------
 

@@ -3,6 +3,7 @@ source $::env(PROJECT_DIR)/flow/modes.tcl
 source $::env(PROJECT_DIR)/flow/stage_report.tcl
 
 load_design 5_3_fillcell.odb 5_1_grt.sdc
+set_dont_use $::env(DONT_USE_CELLS)
 load_modes
 
 # the file is read once for every scene: read by corner it reached the functional scenes alone,
@@ -61,7 +62,9 @@ set failing [failing_scenes]
 # than this one (run r12), so each macro input under the margin gets a buffer ahead of it
 set margin $::env(TCE_ECO_MACRO_HOLD_MARGIN)
 set thin [thin_macro_inputs $margin]
+set added_list [open $::env(REPORTS_DIR)/5_4_eco_added.txt w]
 if { ![llength $failing] && ![llength $thin] } {
+  close $added_list
   puts "eco: every scene meets setup and hold, the routed design stands"
   exit
 }
@@ -70,6 +73,10 @@ puts "eco: repair in [join $failing {, }]; [llength $thin] macro inputs under $m
 # incremental repair
 # fillers make way for new cells, and only the nets whose pins moved are routed again
 remove_fillers
+set before [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  dict set before [$inst getName] 1
+}
 global_route -start_incremental
 set count 0
 foreach pin $thin {
@@ -92,6 +99,14 @@ global_connect
 check_placement -verbose
 
 write_db $::env(RESULTS_DIR)/5_4_eco.odb
+
+# the cells that this stage added, for the count of hold buffers by class
+foreach inst [[ord::get_db_block] getInsts] {
+  if { ![dict exists $before [$inst getName]] && ![[$inst getMaster] isFiller] } {
+    puts $added_list [$inst getName]
+  }
+}
+close $added_list
 
 extracted_timing $::env(RESULTS_DIR)/5_4_eco_after.spef
 stage_report eco

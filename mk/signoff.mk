@@ -9,11 +9,11 @@ SDC_SHIFT     ?= constraints/tce_shift.sdc
 
 # each step runs on its own, and a failing one does not stop the next
 CI_STEPS ?= signoff-front model-test unit setup synth floorplan place signoff-early check-floorplan check-placed \
-  route eco final check-routed check-final equivalence-final scan-shift reset-x views check-views check-abstract \
-  check-withdrawn check-faults gate-faults
+  route eco final check-routed check-final check-dont-use equivalence-final scan-shift reset-x views check-views \
+  check-abstract check-withdrawn check-faults gate-faults
 
 .PHONY: ci signoff signoff-front signoff-early signoff-full check-floorplan check-placed check-routed check-final \
-  final-figures equivalence-final check-withdrawn check-faults
+  final-figures equivalence-final check-withdrawn check-faults check-dont-use
 
 ci:
 	$(PYTHON) scripts/ci_steps.py --make "$(MAKE)" --logs $(CHECK_DIR)/ci $(CI_STEPS)
@@ -41,6 +41,7 @@ check-withdrawn:
 
 check-faults:
 	$(PYTHON) tests/faults/run_faults.py --out $(CHECK_DIR)/faults --def $(PLACED_DEF) \
+	  --dont-use '$(DONT_USE)' --fill-cells "$(FLOW_FILL_CELLS)" \
 	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --netlist $(SYNTH_NETLIST) \
 	  --placed-check --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
 	  --slow-libs $(SLOW_CELL_LIBS) $(MACRO_LIBS) --fast-libs $(FAST_CELL_LIBS) $(MACRO_LIBS) \
@@ -60,8 +61,24 @@ final-figures:
 	$(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/final_figures.tcl RUN_LOG_NAME_STEM=6_figures > /dev/null
 	grep "^figures: " $(LOGS)/6_figures.log > $(CHECK_DIR)/final_figures.txt
 
+# hold buffers of the final layout by the ends they feed, and the scan hops by clock leaf
+.PHONY: hold-classes
+hold-classes:
+	@mkdir -p $(CHECK_DIR)
+	$(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/hold_classes.tcl RUN_LOG_NAME_STEM=6_hold_classes > /dev/null
+	grep "^hold: " $(LOGS)/6_hold_classes.log > $(CHECK_DIR)/hold_classes.txt
+	@cat $(CHECK_DIR)/hold_classes.txt
+
 check-final: final-figures
 	$(PYTHON) scripts/check_final.py --figures $(CHECK_DIR)/final_figures.txt --config flow/config.mk
+
+# cells of the don't-use list in the final layout, other than those of the scan swap, the RTL and the fill stage
+# the fill cells come from the flow's settings, and a flow that can't be read gives none, which the check fails
+FLOW_FILL_CELLS = $$($(FLOW_MAKE) print-FILL_CELLS | sed -n 's/^FILL_CELLS: //p')
+
+check-dont-use:
+	$(PYTHON) scripts/check_dont_use.py --patterns '$(DONT_USE)' --fill-cells "$(FLOW_FILL_CELLS)" \
+	  --final-def $(RESULTS)/6_final.def --scan-def $(RESULTS)/2_floorplan.def
 
 # the whole sign-off, which holds the memory of the machine for its length, so it runs alone
 SIGNOFF_FULL_THREADS ?= 8
@@ -77,8 +94,8 @@ signoff-record:
 
 # from a clean checkout to the GDS, then the command and the project's own checks, each on its own
 SIGNOFF_STEPS ?= setup synth floorplan place cts route eco final signoff-full check-floorplan check-placed \
-  check-routed check-final equivalence-final scan-shift reset-x views check-views check-abstract check-withdrawn \
-  check-faults gate-faults view-faults
+  check-routed check-final check-dont-use equivalence-final scan-shift reset-x views check-views check-abstract \
+  check-withdrawn check-faults gate-faults view-faults
 
 signoff:
 	$(PYTHON) scripts/ci_steps.py --make "$(MAKE)" --logs $(CHECK_DIR)/signoff $(SIGNOFF_STEPS)

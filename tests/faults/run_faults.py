@@ -7,6 +7,7 @@ import re
 import struct
 import subprocess
 import sys
+from fnmatch import fnmatchcase
 from pathlib import Path
 
 WITHDRAWN = "fakeram_256x128"
@@ -84,6 +85,8 @@ def main():
     parser.add_argument("--def", dest="layout", type=Path, required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--netlist", type=Path, required=True)
+    parser.add_argument("--dont-use", required=True, help="the flow's don't-use list in one string")
+    parser.add_argument("--fill-cells", required=True, help="the flow's fill cells in one string")
     parser.add_argument("--placed-check", nargs=argparse.REMAINDER, default=[],
                         help="the rest of a check_placed.py command line, without --def and --logs")
     args = parser.parse_args()
@@ -248,6 +251,46 @@ def main():
     expect("final check on figures without the clock lines",
            [sys.executable, "scripts/check_final.py", "--figures", str(final / "short.txt"), "--config", "flow/config.mk"],
            [r"^FAIL  final/skew/shift/clk/fast\s+no line", r"^FAIL  final/utilization\s+no area line"], report)
+
+    # don't-use check on a listed cell in place of a logic cell, a scan flop resized to a listed size,
+    # a layout without components and a component cut short, with the placed layout as the scan netlist
+    dont_use = out / "dont_use"
+    dont_use.mkdir(exist_ok=True)
+    patterns = args.dont_use.split()
+    start = text.index("\nCOMPONENTS ") + 1
+    end = text.index("\nEND COMPONENTS\n", start) + len("\nEND COMPONENTS\n")
+    components = re.findall(r"^\s*- (\S+) (\S+) ", text[start:end], re.M)
+    logic = next(name for name, master in components if re.match(r"(AND|OR|AO|OA|NAND|NOR|INV|BUF)\d*x\d", master)
+                 and not any(fnmatchcase(master, pattern) for pattern in patterns))
+    flop = next(name for name, master in components if master.startswith("SDFHx1_ASAP7_75t_"))
+
+    def with_master(instance, master):
+        return re.sub(rf"^(\s*- {re.escape(instance)} )\S+ ", lambda match: f"{match.group(1)}{master} ",
+                      text, count=1, flags=re.M)
+
+    def dont_use_check(final_def, scan_def=args.layout, listed=args.dont_use, fills=args.fill_cells):
+        return [sys.executable, "scripts/check_dont_use.py", "--patterns", listed, "--fill-cells", fills,
+                "--final-def", str(final_def), "--scan-def", str(scan_def)]
+
+    (dont_use / "listed.def").write_text(with_master(logic, "INVxp33_ASAP7_75t_L"))
+    expect("don't-use check on a listed cell in place of a logic cell", dont_use_check(dont_use / "listed.def"),
+           [r"^FAIL  dont_use/\*xp\*_ASAP7\*\s+1 cell: INVxp33_ASAP7_75t_L 1$",
+            r"^FAIL  dont_use/total\s+1 cell of the list chosen after the floorplan, 0 added and 1 resized"], report)
+    flop_master = next(master for name, master in components if name == flop)
+    (dont_use / "resized.def").write_text(with_master(flop, flop_master.replace("SDFHx1", "SDFHx4")))
+    expect("don't-use check on a resized scan flop", dont_use_check(dont_use / "resized.def"),
+           [rf"^FAIL  dont_use/SDF\*\s+1 cell: {flop_master.replace('SDFHx1', 'SDFHx4')} 1$",
+            r"^FAIL  dont_use/total\s+1 cell of the list"], report)
+    (dont_use / "empty.def").write_text(text[:start] + text[end:])
+    expect("don't-use check on a layout without components", dont_use_check(dont_use / "empty.def"),
+           [r"^FAIL  dont_use/final-def\s+no COMPONENTS section"], report)
+    (dont_use / "cut.def").write_text(re.sub(rf"^(\s*- {re.escape(logic)}) .*$", r"\1", text, count=1, flags=re.M))
+    expect("don't-use check on a component cut short", dont_use_check(dont_use / "cut.def"),
+           [r"^FAIL  dont_use/final-def\s+\S+cut.def:\d+: unreadable component"], report)
+    expect("don't-use check without a list, fill cells or scan netlist",
+           dont_use_check(args.layout, dont_use / "missing.def", "", ""),
+           [r"^FAIL  dont_use/scan-def\s+no file \S+missing.def", r"^FAIL  dont_use/patterns\s+the don't-use list is empty",
+            r"^FAIL  dont_use/fill\s+no fill cells given"], report)
 
     missed = [name for name, caught, _, _ in report if not caught]
     print(f"{len(report) - len(missed)} passed, {len(missed)} failed")
