@@ -63,6 +63,10 @@ export IO_PLACER_V          = M5
 export PLACE_DENSITY          = 0.62
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+# the timing-driven placement keeps none of its trial buffers: in release 1.0 it kept 4,439 (352 um2),
+# and the repair after placement, which now buffers for the slew and load limits alone, left 81 um2
+# less cell area at the end of the flow (runs r17 and r18)
+export GPL_KEEP_OVERFLOW      = 0
 export POST_DETAIL_PLACE_TCL  = $(PROJECT_DIR)/flow/place_repair.tcl
 export TCE_PLACE_SETUP_MARGIN = 20
 
@@ -80,6 +84,9 @@ export TCE_CLOCK_ROOT_BUFFER   = BUFx16f_ASAP7_75t_L
 export TCE_CLOCK_TRUNK_BUFFER  = BUFx12f_ASAP7_75t_L
 export TCE_CLOCK_BUFFERS       = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 export TCE_CLOCK_MAX_SKEW      = 40
+# a leaf buffer whose registers arrive more than this (ps) ahead of the mean at the slow corner gets
+# a delay buffer after the tree is built
+export TCE_CLOCK_EARLY_LEAF    = 15
 export TCE_CLOCK_MAX_SLEW      = 45
 export PRE_CTS_TCL             = $(PROJECT_DIR)/flow/cts.tcl
 export POST_CTS_TCL            = $(PROJECT_DIR)/flow/post_cts.tcl

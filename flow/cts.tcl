@@ -84,7 +84,12 @@ foreach tap $taps {
 puts [format "cts: root at %.1f %.1f, spine at height %.1f um" $root_x $root_y $spine_y]
 
 detailed_placement
+# the builder buffered the trunk's own nets again (a BUFx8 behind the root and a BUFx12f behind
+# one half alone), which put the quarters out of step by up to 30 ps at the slow corner and turned
+# their order between the corners; with the nets kept as laid the hold buffers fell from 3,435 to
+# 2,576 (runs r18 and r19)
 set_dont_touch [get_cells clk_trunk_*]
+set_dont_touch [get_nets {clk_trunk_root_net clk_trunk_half_*_net}]
 
 # builder options
 # -no_timing keeps the tree balanced: with timing the builder spent skew on the paths it saw

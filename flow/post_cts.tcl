@@ -1,6 +1,8 @@
 source $::env(PROJECT_DIR)/flow/modes.tcl
 source $::env(PROJECT_DIR)/flow/stage_report.tcl
 
+set_dont_use $::env(DONT_USE_CELLS)
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set clock_buffers [concat $::env(TCE_CLOCK_BUFFERS) $::env(TCE_CLOCK_TRUNK_BUFFER) $::env(TCE_CLOCK_ROOT_BUFFER)]
@@ -65,18 +67,16 @@ while { [llength $front] } {
 }
 
 # SRAM clock pins
-# each macro gets a buffer of its own beside its clock pin, a twin of the nearest leaf buffer on
-# the same parent net, so the macro is clocked with the flops around it; a macro clock pin loads
-# 25 fF, which on a shared leaf pushed the slew of its flops to 185 ps, and behind the weakest
-# buffer of the list its own slew reached 121 ps, so that size is replaced by the next
-set macro_pins [dict create]
+# each macro clock pin gets a buffer of its own beside it, on the same parent net as the nearest
+# leaf buffer, so the macro is clocked with the flops around it; a macro clock pin loads 25 fF,
+# and with one BUFx8 for both pins of a macro the macros came 40 ps after their flops at the slow
+# corner, which cost hold buffers into the macros and setup out of them, so each pin takes the
+# strongest buffer of the list
+set macro_master [[ord::get_db] findMaster [lindex $::env(TCE_CLOCK_BUFFERS) 0]]
 foreach pin $::tce_sram_clock_pins {
   lassign $pin inst_name pin_name
-  dict lappend macro_pins $inst_name $pin_name
-}
-dict for { inst_name pin_names } $macro_pins {
   set inst [$block findInst $inst_name]
-  set box [[$inst findITerm [lindex $pin_names 0]] getBBox]
+  set box [[$inst findITerm $pin_name] getBBox]
   set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
   set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
   set nearest ""
@@ -94,28 +94,27 @@ dict for { inst_name pin_names } $macro_pins {
     }
   }
   set parent [[$nearest findITerm A] getNet]
-  set master [$nearest getMaster]
-  if { [$master getName] eq [lindex $::env(TCE_CLOCK_BUFFERS) end] } {
-    set master [[ord::get_db] findMaster [lindex $::env(TCE_CLOCK_BUFFERS) end-1]]
-  }
-  set name clk_macro_[regsub -all {[^A-Za-z0-9]+} [regsub {\.u_macro$} $inst_name ""] _]
-  set buffer [odb::dbInst_create $block $master $name]
+  set name clk_macro_[regsub -all {[^A-Za-z0-9]+} [regsub {\.u_macro$} $inst_name ""] _]_$pin_name
+  set buffer [odb::dbInst_create $block $macro_master $name]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   [$buffer findITerm A] connect $parent
   [$buffer findITerm Y] connect $net
-  foreach pin_name $pin_names {
-    [$inst findITerm $pin_name] connect $net
-  }
-  puts [format "post_cts: %s (%s) clocks %s beside %s, %.1f um from it" $name [$master getName] \
-    $inst_name [$nearest getName] [expr { double($distance) / $dbu }]]
+  [$inst findITerm $pin_name] connect $net
+  puts [format "post_cts: %s clocks %s/%s beside %s, %.1f um from it" $name $inst_name $pin_name \
+    [$nearest getName] [expr { double($distance) / $dbu }]]
 }
 detailed_placement
 
+set ::tce_clock_mux [$mux getName]
+source $::env(PROJECT_DIR)/flow/scan_order.tcl
+
 # port budgets against the built tree, in both modes
 load_modes
+estimate_parasitics -placement
+source $::env(PROJECT_DIR)/flow/clock_balance.tcl
 estimate_parasitics -placement
 stage_report cts
 
