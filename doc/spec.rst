@@ -557,27 +557,95 @@ each hangs on its own buffer beside the nearest leaf buffer afterwards, so
 the macros are clocked by the register tree and not by a separate one. The
 register-port half gets its own small tree behind the test clock mux.
 
-The trees are held to the targets below, with derates, on the final layout.
-Insertion is the latest arrival at a register, clock-gate or macro clock pin,
-and skew is that minus the earliest arrival. The architecture sets no bound
-on either, so the bounds are the figures of the first routed layout (run
-r06), which met timing in both modes, rounded up with at least 14% to spare,
-and a change that makes a tree worse is caught before sign-off. The
-integrator can take the insertion bounds as the latency to balance the four
-copies against. In shift mode the register-port
-flops join the core tree through the test clock mux ahead of its leaves, so
-their early arrival widens the skew, which only hold at 100 MHz sees.
+Clock budgets
+~~~~~~~~~~~~~
 
-=================  ======  ========================  ===================
-Tree               Corner  Insertion, at most (ps)   Skew, at most (ps)
-=================  ======  ========================  ===================
-clk, functional    SS      400                       100
-clk, functional    FF      250                       60
-reg_clk            SS      200                       40
-reg_clk            FF      120                       25
-clk, shift         SS      400                       150
-clk, shift         FF      250                       80
-=================  ======  ========================  ===================
+Insertion is the latest derated arrival at a register, clock-gate or macro
+clock pin, and skew is that arrival minus the earliest early arrival at any of
+them. Both include the derates and take no CRPR credit. The skew is
+therefore a global figure that overstates the cost to any pair sharing part
+of the tree. The final layout is held to the budgets below, and the
+integrator can take the insertion bounds as the latency to balance the four
+copies against.
+
+A setup path pays the nominal skew between its launch and capture pins plus
+the derate spread, which is 0.10 of the insertion the two pins do not share,
+because the timer removes the pessimism on the common part. The tree is given
+10% of the period at the slow corner. Half of that (34.5 ps) goes to the
+derate spread, which limits the non-common insertion to 345 ps nominal, or a
+derated latest arrival of 362 ps. The other half goes to nominal skew, and
+together the two halves allow a derated global skew of 69 ps.
+
+In release 1.0 (run r14) the quickest register-to-register path is a scan
+hop between two flops on one leaf buffer at the fast corner, from
+``u_cache.u_check.lookup_done[0]`` (QN) to ``lookup_done[16]`` (SI) in shift
+mode. Its early clock-to-QN of 39.0 ps, less
+the library hold time of 6.6 ps and the 8 ps uncertainty, leaves 24.4 ps,
+which is also its slack because the CRPR credit of 21.5 ps cancels the tree.
+After the 2 ps repair margin the tree may take 22 ps of such a pair's hold, as
+nominal skew plus the derate spread on the non-common insertion. Hops between
+distant leaves exceed that, which is why the scan chains are ordered by clock
+leaf. In release 1.0, 5,191 of the 6,375 scan hops between flops on leaf
+buffers that share no parent took hold buffers (6,226 buffers), against 61 of
+5,868 hops within one leaf and 120 of 1,584 between sibling leaves.
+
+Functional paths on ``clk`` pass through at least one gate. Their bounds at
+the fast corner are the slow-corner budget scaled by the tree's delay ratio
+between the corners, 0.61 (190.9 ps over 310.5 ps in release 1.0). These
+bounds do not keep a short path between distant leaves out of hold repair,
+and such paths will still be buffered.
+
+In shift mode the same tree runs at 10 ns, where setup leaves ample room and
+only hold binds. The functional fast-corner bounds apply, and scaled back to
+the slow corner they equal the functional slow-corner bounds. The
+register-port flops join the tree through the test clock mux ahead of its
+leaves, and their early arrival widens the skew in shift (220.4 ps against
+226.2 ps in functional mode in release 1.0). That branch must be balanced
+within the same skew budget.
+
+``reg_clk`` runs at 5 ns, where the setup rule would allow 500 ps of skew, far
+above its tree. Its crossings with ``clk`` are timed with
+``-ignore_clock_latency``, so its insertion costs them nothing. Flops joined
+without logic, such as the stages of its synchronizers, can sit anywhere in
+its small tree. Hold therefore binds, and the whole 22 ps margin goes to the
+derated skew at the fast corner. Half of it (11 ps) goes to the derate
+spread, which limits the insertion to 110 ps nominal, or 115 ps derated.
+Scaled by the same ratio, the slow-corner bounds are 188 ps and 36 ps.
+
+=================  ======  ========================  ===================  ===============================
+Tree               Corner  Insertion, at most (ps)   Skew, at most (ps)   Binding rule
+=================  ======  ========================  ===================  ===============================
+clk, functional    SS      362                       69                   setup, 10% of the period
+clk, functional    FF      221                       42                   setup, scaled to FF
+clk, shift         SS      362                       69                   hold, scaled to SS
+clk, shift         FF      221                       42                   hold, functional FF bounds
+reg_clk            SS      188                       36                   hold, scaled to SS
+reg_clk            FF      115                       22                   hold, margin of a pair
+=================  ======  ========================  ===================  ===============================
+
+Release 1.0 (run r14 layout) keeps the insertion budgets and exceeds the skew
+budgets of ``clk``. At the slow corner the tree takes 84.3 ps, 12.2% of the
+690 ps against 10%. Taken back to nominal delays its arrivals span 238.1 to
+295.7 ps, so the nominal skew (57.6 ps) and not the derate spread is over its
+share. The latest pin is an SRAM clock pin
+(``u_cache.u_pending.u_table.u_macro/rclk``), and the flop clock pins alone
+arrive late between 255.8 and 296.5 ps, 98% of them within 268 to 287 ps. At
+the fast corner the global skew is more than twice the 22 ps hold margin,
+while within one leaf the tree takes none of it. ``reg_clk`` takes 9.8 ps of
+its 22 ps.
+
+=================  ===========================  ===========================  ================
+Tree               SS, latest and skew (ps)     FF, latest and skew (ps)     Within budget
+=================  ===========================  ===========================  ================
+clk, functional    310.5 and 84.3               190.9 and 51.7               insertion only
+clk, shift         310.5 and 90.1               190.9 and 53.6               insertion only
+reg_clk            97.1 and 16.1                57.2 and 9.8                 both
+=================  ===========================  ===========================  ================
+
+The budgets cover the whole tree. A layout that keeps an intended late or
+early clock for a group, such as an SRAM clock, must name the group and its
+reason in the flow script that sets it. The check still holds the global
+figure, and the offset is spent from the same budget.
 
 The constraints set no clock-path slew limit, so the clock slew is held by
 the sign-off clock-pin rule (60 ps at the typical corner) and Liberty's

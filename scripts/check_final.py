@@ -15,14 +15,14 @@ OUTLINE_SLACK_UM = 0.001
 TARGET_ASPECT = 4.0
 ASPECT_SLACK = 0.03
 
-# clock targets in ps, derates included: (insertion at the slowest sink, skew)
+# derated (insertion, skew) in ps, from the Tulear-TCE specification, section Clock budgets
 CLOCK_TARGETS = {
-    ("func", "clk", "slow"): (400.0, 100.0),
-    ("func", "clk", "fast"): (250.0, 60.0),
-    ("func", "reg_clk", "slow"): (200.0, 40.0),
-    ("func", "reg_clk", "fast"): (120.0, 25.0),
-    ("shift", "clk", "slow"): (400.0, 150.0),
-    ("shift", "clk", "fast"): (250.0, 80.0),
+    ("func", "clk", "slow"): (362.0, 69.0),
+    ("func", "clk", "fast"): (221.0, 42.0),
+    ("func", "reg_clk", "slow"): (188.0, 36.0),
+    ("func", "reg_clk", "fast"): (115.0, 22.0),
+    ("shift", "clk", "slow"): (362.0, 69.0),
+    ("shift", "clk", "fast"): (221.0, 42.0),
 }
 
 
