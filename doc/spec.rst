@@ -325,12 +325,18 @@ that the capture paths between the two halves of ``tce_regs`` are timed and
 hold-repaired on the one clock.
 
 Every scan flop shifts on ``clk`` in test mode, so no chain changes clock and
-no lock-up latch is needed. The chains are stitched by location after the
-first global placement, 865 or 866 flops each, and each begins on a core-clock
-flop. The ten flops of the five synchronizers (two reset and three handshake
-synchronizers) stay out of the chains, so no chain ends on a synchronizer's
-first stage. ``scan_en`` reaches the flops and clock gates through a buffer
-tree that the layout repair builds, with three buffers on the port's own net.
+no lock-up latch is needed. The chains are stitched once the clock tree is
+built. The flops are taken leaf buffer by leaf buffer in the tree's own order,
+depth first and west to east at each level, and cut into 16 chains of 865 or
+866 flops, each of which begins on a core-clock flop. A chain therefore leaves
+a leaf only for the next one in the tree, and nearly every shift hop runs
+between flops on one leaf buffer, which need no hold delay. The scan ports stay
+on the west edge, so a chain in the east of the die reaches them over a long
+wire at each end. The ten flops of the five synchronizers (two reset and three
+handshake synchronizers) stay out of the chains, so no chain ends on a
+synchronizer's first stage. ``scan_en`` reaches the flops and clock gates
+through a buffer tree that the layout repair builds, with three buffers on the
+port's own net.
 
 Clock gates use the kit's ICG cell. Their test enable is ``scan_en``, so every
 gated register shifts. They gate each round unit, the fill-slot line buffers,
@@ -552,10 +558,14 @@ signal wiring in run r06, so the straps cost no routing room that was in use.
 The clock enters at the middle of the north edge. A hand-placed trunk of a
 BUFx16f root and BUFx12f buffers runs along the long axis to four taps, and
 the tree builder balances every register under it with a skew bound of 40 ps.
-The macros' clock pins are taken off the clock before the tree is built and
-each hangs on its own buffer beside the nearest leaf buffer afterwards, so
-the macros are clocked by the register tree and not by a separate one. The
-register-port half gets its own small tree behind the test clock mux.
+The trunk's own nets are kept as laid, because the builder otherwise buffered
+them again, one half deeper than the other. The macros' clock pins are taken
+off the clock before the tree is built, and each pin hangs on a BUFx12f of its
+own beside it afterwards, on the parent net of the nearest leaf buffer, so the
+macros are clocked by the register tree and not by a separate one. After the
+tree, every leaf buffer whose registers arrive more than 15 ps ahead of the
+mean at the slow corner gets one more buffer at its input. The register-port
+half gets its own small tree behind the test clock mux.
 
 Clock budgets
 ~~~~~~~~~~~~~
