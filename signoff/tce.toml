@@ -45,15 +45,6 @@ model = ["sim/macros/fakeram7_64x256.v"]
 name = "fakeregfile_64x64"
 model = ["sim/macros/fakeregfile_64x64.v"]
 
-# a chain that ends on a register-port flop drives its scan output from that flop; the
-# output carries data only in test mode, where the register port runs on clk
-[[crossing]]
-scheme = "other"
-from = ["u_regs.*"]
-to = ["scan_out*"]
-modes = ["func"]
-reason = "scan outputs carry data only in test mode, where the register-port flops are clocked by clk"
-
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_regs.port_request", "u_regs.core_ack", "u_regs.core_busy"]
