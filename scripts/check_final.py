@@ -92,9 +92,9 @@ def main():
     found = {(m[0], m[1], m[2]): m[3:] for m in re.findall(pattern, text, re.M)}
     for key, (insertion_max, skew_max) in CLOCK_TARGETS.items():
         name = "/".join(key)
+        # a missing line fails under a name of its own, so that a pending row on a figure never covers it
         if key not in found:
-            items.add(f"insertion/{name}", False, f"no line for this tree in {args.figures}")
-            items.add(f"skew/{name}", False, f"no line for this tree in {args.figures}")
+            items.add(f"tree/{name}", False, f"no line for this tree in {args.figures}")
             continue
         earliest, latest, skew, pin = found[key]
         earliest, latest, skew = float(earliest), float(latest), float(skew)

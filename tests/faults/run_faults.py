@@ -250,7 +250,7 @@ def main():
     (final / "short.txt").write_text("\n".join(figures[:4]) + "\n")
     expect("final check on figures without the clock lines",
            [sys.executable, "scripts/check_final.py", "--figures", str(final / "short.txt"), "--config", "flow/config.mk"],
-           [r"^FAIL  final/skew/shift/clk/fast\s+no line", r"^FAIL  final/utilization\s+no area line"], report)
+           [r"^FAIL  final/tree/shift/clk/fast\s+no line", r"^FAIL  final/utilization\s+no area line"], report)
 
     # don't-use check on a listed cell in place of a logic cell, a scan flop resized to a listed size,
     # a layout without components and a component cut short, with the placed layout as the scan netlist
