@@ -228,3 +228,35 @@ supply pin is on a supply net of its kind. Hold at the fast corner is printed
 as a figure and not judged, because hold with ideal clocks before the clock tree
 is not repaired by design. Hold is judged from the clock tree on, by the routed
 check (``make check-routed``), the final checks and the sign-off command.
+
+Since release 1.1 the placed layout misses setup in this check by 49.4 ps at
+the slow corner (run r23 layout), and the row stays in ``signoff/pending``.
+The placement repair keeps the don't-use list and gets no trial buffers from
+the timing-driven placement, so it stops short of its target, and the repair
+after the tree closes the rest. The routed layout meets setup at every corner
+in both modes (+20.0 ps at the slow corner at sign-off, run r32).
+
+Hold classes
+------------
+
+``make hold-classes`` counts the hold buffers of the final layout (cells named
+by the hold repair) by the ends they feed: scan inputs alone, flop data
+inputs, macro inputs, output ports, and those that the ECO stage added, which
+the stage lists by name. It sorts the flop-to-flop buffers by the modules of
+their two ends and by whether the two flops share a leaf buffer, a parent
+buffer or neither, and it does the same for every scan hop. It reports and
+judges nothing. The release 1.1 figures are in the run record of runs r16 to
+r38.
+
+Register power
+--------------
+
+``make register-power`` traces the clock of every register of the final
+netlist back to its clock gate or clock port, and reads the workload activity
+and the per-instance power of the last whole sign-off run. It gives each gate
+with its registers, the share of cycles in which it is enabled and their
+power, and each ungated register with the share of cycles in which its value
+changes. It stops on a register whose clock it cannot trace, and on a
+register missing from the activity or power file. A truncated activity file,
+a missing power row and a register clocked from a data input were each seen
+to stop it.
