@@ -3,13 +3,14 @@ Integration notes
 
 The chip places four copies of ``tce``, one beside each memory controller.
 Every copy is the same hard block with one layout and one set of views. The
-present layout is that of run r13, built by the flow of commit 1dc2409 and
-recorded at commit 911c4dc with the same final database and views. A figure
-marked "run r13" is taken from the run records. A figure marked "r13 layout"
-was measured on the built files of that layout with the project's
-constraints and scripts. The ports and the behaviour seen at them
-are specified in the Tulear-TCE interface, and the construction of the block
-in the Tulear-TCE specification.
+present layout is that of release 1.1, run r31, built by the flow of commit
+0b24346 and recorded at commit 7ad48b8 by sign-off run r36. A figure marked
+"run r36" is taken from the run records. A figure marked "r31 layout" was
+measured on the built files of that layout with the project's constraints
+and scripts. The pins are those of release 1.0 (run r13), unchanged. The
+ports and the behaviour seen at them are specified in the Tulear-TCE
+interface, and the construction of the block in the Tulear-TCE
+specification.
 
 Outline and pins
 ----------------
@@ -24,7 +25,7 @@ Signal pins sit on three edges, grouped by their neighbour. Every pin is
 and M5 tracks, 0.012 um off a 0.048 um grid from the block origin.
 
 =====  =====  ======  =======================  ========================================
-Edge   Layer  Pins    Span (um, r13 layout)    Ports, west to east or bottom to top
+Edge   Layer  Pins    Span (um, r31 layout)    Ports, west to east or bottom to top
 =====  =====  ======  =======================  ========================================
 north  M5     607     x 21.900 to 329.100      ``n_req_*``, ``n_wv_*``, ``clk`` and
                                                ``rst_n`` at x 183.5, ``n_wt_*``,
@@ -137,12 +138,12 @@ have views at that corner only. The power is that of the functional mode at
 ====================================  ===============================  ===================
 Figure                                Value                            Source
 ====================================  ===============================  ===================
-power of one copy                     121.2 mW                         run r13
-of which the 17 SRAMs                 100.7 mW                         run r13
-supply current of one copy            173.1 mA (121.2 mW at 0.70 V)    run r13
-supply current of four copies         692 mA                           run r13
-even share per M9 strap               5.2 mA (VDD), 5.1 mA (VSS)       run r13
-static drop inside the block          2.05% (14.4 mV) on VDD,          run r13, limit 3%
+power of one copy                     121.2 mW                         run r36
+of which the 17 SRAMs                 100.7 mW                         run r36
+supply current of one copy            173.2 mA (121.2 mW at 0.70 V)    run r36
+supply current of four copies         693 mA                           run r36
+even share per M9 strap               5.2 mA (VDD), 5.1 mA (VSS)       run r36
+static drop inside the block          2.05% (14.4 mV) on VDD,          run r36, limit 3%
                                       2.02% (14.1 mV) on VSS
 ====================================  ===============================  ===================
 
@@ -186,30 +187,30 @@ Ports                                          Clock        Outside      Outside
 The chip's tree balances the clock at the neighbouring flops against the mean
 register arrival of each copy, given below with the range over all clock
 pins of registers, clock gates and macros. Derates are included. The latest
-``clk`` sink at all three corners is the clock pin of the pending table.
+``clk`` sinks are flops behind the clock gates of the fill line buffers and
+the write-back buffer, no longer an SRAM clock pin.
 
 =================  ======  =====================  ===================  ========================
 Clock, mode        Corner  Earliest sink (ps)     Latest sink (ps)     Mean register arrival
                                                                        (ps)
 =================  ======  =====================  ===================  ========================
-``clk``, func      SS      226.2                  310.5                256.1
-``clk``, func      TT      170.8                  233.8                193.4
-``clk``, func      FF      139.1                  190.9                158.5
-``reg_clk``, func  SS      81.0                   97.1                 89.0
-``reg_clk``, func  TT      59.5                   71.6                 65.3
-``reg_clk``, func  FF      47.4                   57.2                 52.0
-``clk``, shift     SS      220.4                  310.5                256.0
-``clk``, shift     TT      167.2                  233.8                193.3
-``clk``, shift     FF      137.2                  190.9                158.4
+``clk``, func      SS      224.7                  292.5                257.2
+``clk``, func      TT      not measured           not measured         194.1
+``clk``, func      FF      135.6                  184.3                159.0
+``reg_clk``, func  SS      80.9                   98.6                 90.8
+``reg_clk``, func  TT      not measured           not measured         66.7
+``reg_clk``, func  FF      47.5                   58.3                 53.1
+``clk``, shift     SS      224.7                  292.5                257.2
+``clk``, shift     TT      not measured           not measured         194.0
+``clk``, shift     FF      135.6                  184.3                159.0
 =================  ======  =====================  ===================  ========================
 
-All figures in this table are of the r13 layout, at the corners of the timing
-models below. The earliest and latest sinks at the slow and fast corners
-equal those that ``make check-final`` reports on that layout. The timing
-models carry the same trees as clock-tree-path arcs on ``clk`` and
-``reg_clk``. The insertion delay and skew of each tree are bounded in the
-Tulear-TCE specification, section Power grid and clock, and a later layout is
-held to those bounds.
+The earliest and latest sinks are those that ``make check-final`` reports on
+the r31 layout, and the mean register arrivals are the sign-off command's
+figures of run r36. The typical corner's extremes were not measured for
+release 1.1. The timing models carry the same trees as clock-tree-path arcs
+on ``clk`` and ``reg_clk``. The insertion delay and skew of each tree are
+bounded in the Tulear-TCE specification, section Clock budgets.
 
 Resets
 ------
@@ -256,7 +257,10 @@ In functional operation ``test_mode`` and ``scan_en`` must be held at 0, and
 Item                   Value
 =====================  ===================================================================
 chains                 16, chain i from ``scan_in[i]`` to ``scan_out[i]``, on the west edge
-length                 865 flops, 866 in chains 2, 7 and 13, 13,843 in all (r13 layout)
+length                 865 flops, 866 in chains 2, 7 and 13, 13,843 in all (r33 layout)
+order                  leaf buffer by leaf buffer in the clock tree's order, cut into equal
+                       lengths; chain 0 begins on a core-clock flop ahead of 79
+                       register-port flops
 shift clock            ``clk`` at 10 ns (100 MHz), ``test_mode`` at 1
 shift enable           ``scan_en``, high to shift
 polarity               each flop shifts from the inverted output of the one before it, and
@@ -404,12 +408,12 @@ written from the r13 layout holds them.
 | ``set_max_delay 690 -ignore_clock_latency``   | left out, because they name ``-to``. Inside    |
 | and ``set_false_path -hold``, from            | the block they cover only the handshake        |
 | ``reg_clk`` to ``clk`` and from ``clk`` to    | crossings, which no model holds. At the ports  |
-| ``reg_clk``                                   | they touch ``scan_out[1]`` to ``scan_out[3]``, |
-|                                               | whose chains end on register-port flops, so    |
-|                                               | the models time them from ``reg_clk``. The     |
-|                                               | chip must treat ``clk`` and ``reg_clk`` as     |
-|                                               | asynchronous or cut these three outputs in     |
-|                                               | functional mode.                               |
+| ``reg_clk``                                   | they touch no output, because no chain ends on |
+|                                               | a register-port flop since the chains follow   |
+|                                               | the clock tree (release 1.1). The chip must    |
+|                                               | treat ``clk`` and ``reg_clk`` as asynchronous. |
+|                                               |                                                |
+|                                               |                                                |
 +-----------------------------------------------+------------------------------------------------+
 | ``set_max_delay -ignore_clock_latency`` from  | held as a setup arc to ``clk`` and to          |
 | ``rst_n`` (690 ps) and ``reg_rst_n`` (5 ns)   | ``reg_clk``, counted with the block's clock    |

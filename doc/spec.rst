@@ -644,13 +644,23 @@ the fast corner the global skew is more than twice the 22 ps hold margin,
 while within one leaf the tree takes none of it. ``reg_clk`` takes 9.8 ps of
 its 22 ps.
 
-=================  ===========================  ===========================  ================
-Tree               SS, latest and skew (ps)     FF, latest and skew (ps)     Within budget
-=================  ===========================  ===========================  ================
-clk, functional    310.5 and 84.3               190.9 and 51.7               insertion only
-clk, shift         310.5 and 90.1               190.9 and 53.6               insertion only
-reg_clk            97.1 and 16.1                57.2 and 9.8                 both
-=================  ===========================  ===========================  ================
+=================  =======  ===========================  ===========================  ================
+Tree               Release  SS, latest and skew (ps)     FF, latest and skew (ps)     Within budget
+=================  =======  ===========================  ===========================  ================
+clk, functional    1.0      310.5 and 84.3               190.9 and 51.7               insertion only
+clk, shift         1.0      310.5 and 90.1               190.9 and 53.6               insertion only
+reg_clk            1.0      97.1 and 16.1                57.2 and 9.8                 both
+clk, functional    1.1      292.5 and 67.8               184.3 and 48.7               all but FF skew
+clk, shift         1.1      292.5 and 67.8               184.3 and 48.7               all but FF skew
+reg_clk            1.1      98.6 and 17.6                58.3 and 10.8                both
+=================  =======  ===========================  ===========================  ================
+
+Release 1.1 (r31 layout) meets the slow-corner budgets. Its SRAM clock pins
+are on time, the trunk is kept as laid and the early leaves are delayed, as
+described above. At the fast corner the skew stays 6.7 ps over its budget:
+the leaves behind the fill buffers' clock gates arrive about 10 ps after the
+mean at both corners on long wires, and the round units' leaves about 10 ps
+before it.
 
 The budgets cover the whole tree. A layout that keeps an intended late or
 early clock for a group, such as an SRAM clock, must name the group and its
