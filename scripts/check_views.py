@@ -612,25 +612,34 @@ def flat_run(args, mode, corner, sdc):
 
 
 # the model against flat timing of the final layout, at the same clock slew and load
+# a comparison that cannot run, and a model off by more than the outer bound, fail under names of their
+# own, so that a pending row on the close bound never covers them
+FLAT_OUTER_MARGIN_PS = 20.0
+FLAT_OUTER_SHARE = 0.03
+
+
 def check_flat(items, mode, corner, model, flat, args):
     key = f"flat/{mode}/{corner}"
     if "problem" in flat:
-        items.add(key, False, flat["problem"])
+        items.add(f"flat_run/{mode}/{corner}", False, flat["problem"])
         return
     if model is None:
-        items.add(key, False, "no model figure to compare")
+        items.add(f"flat_run/{mode}/{corner}", False, "no model figure to compare")
         return
     early, late = model
-    misses = []
-    for end, value, plain in (("early", early, flat["plain min"]), ("late", late, flat["plain max"])):
-        if abs(value - plain) > args.flat_margin + args.flat_share * plain:
-            misses.append(end)
     text = (f"{args.clock} to {args.sample}: early model {early:.1f}, flat {flat['plain min']:.1f} "
             f"(derated {flat['derated min']:.1f}); late model {late:.1f}, flat {flat['plain max']:.1f} "
             f"(derated {flat['derated max']:.1f}) ps")
-    if misses:
-        text += f"; {' and '.join(misses)} apart by more than {args.flat_margin:g} ps + {args.flat_share:.0%}"
-    items.add(key, not misses, text)
+    for name, margin, share in ((key, args.flat_margin, args.flat_share),
+                                (f"flat_outer/{mode}/{corner}", FLAT_OUTER_MARGIN_PS, FLAT_OUTER_SHARE)):
+        misses = []
+        for end, value, plain in (("early", early, flat["plain min"]), ("late", late, flat["plain max"])):
+            if abs(value - plain) > margin + share * plain:
+                misses.append(end)
+        line = text
+        if misses:
+            line += f"; {' and '.join(misses)} apart by more than {margin:g} ps + {share:.0%}"
+        items.add(name, not misses, line)
 
 
 # a faster corner must give a smaller figure; a model copied or mixed from another corner does not
