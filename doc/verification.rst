@@ -90,7 +90,7 @@ Mutants and coverage
 --------------------
 
 The mutation check of the sign-off command catches 29 of 30 mutants over all
-modules and 18 of 20 in control logic (runs r13 and r14). The chip enables of a tag-data macro,
+modules and 18 of 20 in control logic (runs r13, r14 and r36). The chip enables of a tag-data macro,
 of the low key macro and of a holding-buffer bank stuck at 1 add reads whose
 data no output uses, and the macro-enable check catches each of them in the
 first idle cycles after reset. Three survivors change nothing that the ports
@@ -106,7 +106,7 @@ them:
   invalidates the whole cache and the next miss always has a clean victim.
 
 The coverage check of the sign-off command reaches 100% of the RTL's 949
-lines and 438 branches on the twelve testbench runs (run r07). The RTL
+lines and 438 branches on the twelve testbench runs (runs r07 and r36). The RTL
 switches no coverage off, so there is no exclusion to give a reason for. The
 command itself leaves out 44 points in constant functions and in code that
 parameters switch off. Coverage is part of the front-end sign-off in CI from
@@ -135,7 +135,7 @@ Run                     Contents
                         the synchronized release
 ======================  ======================================================================
 
-Both pass on the final netlist of run r15 (30,797 bits compared, no
+Both pass on the final netlists of runs r15 and r37 (30,797 bits compared, no
 mismatch, no unknown, and the seven handshake outputs known from the first
 cycle). ``make gate-faults`` plants eight faults in copies of the netlist (a
 scan input tied low, two swapped scan inputs, an extra inverter, a stuck scan

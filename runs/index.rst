@@ -45,6 +45,51 @@ r14    911c4dc     release run (--release),        sign-off      +19.6    0.0   
                    record passes; release 1.0
 r15    911c4dc     make signoff from a fresh       sign-off      +19.6    0.0      +6.4     16        0     87,457   11,961
                    clone; equal to r14
+r16    work tree   don't-use list kept, scan       final report  +20.4    0.0      +3.5     25              83,698   11,886
+                   chains in clock-tree order
+r17    work tree   with BUFx12f on each SRAM       final report  +13.7    0.0      +5.1                     83,720   11,872
+                   clock pin
+r18    work tree   with no trial buffers kept in   final report  +8.9     0.0      +9.8     39              82,205   11,791
+                   placement (second folder)
+r19    work tree   with trunk nets kept as laid    final report  +7.5     0.0      +1.0     25              81,163   11,688
+r20    work tree   with builder skew bound 15 ps,  final report
+                   the same figures as r18 and
+                   r19 in their folders
+r21    work tree   with early leaves delayed       final report  +11.3    0.0      +9.6     36              80,905   11,668
+r22    work tree   with late leaves lifted         final report  +3.5     0.0      +1.3                     81,774   11,748
+                   (dropped, skew 133.5 ps)
+r23    0b24346     r21 without trial switches      final report  +11.3    0.0      +9.6     36              80,905   11,668
+r24    work tree   with power recovery after the   final report  +12.9    0.0      +10.1                    81,545   11,743
+                   tree (dropped)
+r25    work tree   with no non-default rule on     final report  +11.0    0.0      +8.2     36              81,129   11,683
+                   clock nets (dropped)
+r26    work tree   r23 without the new scan        global route                             47
+                   order (diagnostic)
+r27    work tree   with placement setup margin 8   final report  +4.7     0.0      +7.4                     82,203   11,773
+                   ps (dropped)
+r28    work tree   with BUFx16f in the tree's      final report  -0.5     -0.5     +8.7                     83,525   11,880
+                   list (dropped)
+r29    work tree   with RTL clock gates on three   final report  -107.0   -8290.8  +10.5                    84,241   11,946
+                   arrays (dropped)
+r30    work tree   with RTL clock gates on two     final report  -105.3   -4427.0  +8.1                     86,471   12,009
+                   arrays (dropped)
+r31    bd61b27     r23 rebuilt, the release 1.1    final report  +11.3    0.0      +9.6     36              80,905   11,668
+                   layout
+r32    bd61b27     make signoff-record on r31:     sign-off      +20.0    0.0      +8.6     36        0     80,905   11,668
+                   fails crossings alone
+r33    work tree   with pin escapes as hard        placement
+                   blockages (stopped)
+r34    work tree   with gated late leaves lifted   final report  +17.8    0.0      +7.8                     82,208   11,787
+                   onto their gate (dropped)
+r35    work tree   with read-data delay at the     final report  +19.3    0.0      +8.9                     81,664   11,737
+                   ports (dropped)
+r36    588a25a     make signoff-record on r31:     sign-off      +20.0    0.0      +8.6     36        0     80,905   11,668
+                   SIGNOFF PASS, new record
+                   (commit 7ad48b8)
+r37    7ad48b8     make signoff from a fresh       sign-off      +20.0    0.0      +8.6     36        0     80,905   11,668
+                   clone: PASS, check-views fails
+r38    cd708f8     release run (--release),        sign-off      +20.0    0.0      +8.6     36        0     80,905   11,668
+                   record passes; release 1.1
 =====  ==========  ==============================  ============  =======  =======  =======  ========  ====  =======  ========
 
 Runs r05 and r06 are timed with propagated clocks after the tree and repair,
@@ -68,7 +113,11 @@ routed layout (``r06_routed``), the first whole sign-off and its IR drop
 DRC samples (``r10_new_machine``), the overflow and via-marker fixes
 (``r11_congestion_grid``), the hold miss of the r11 layout and the ECO that
 closed it (``r12_r13_hold_eco``), and release 1.0 with its repeat from a
-fresh clone (``r14_release``). The figures of r11 are the flow's own final
+fresh clone (``r14_release``), and release 1.1 with its layout trials and
+whole runs (``r16_r38_release11``). The figures of r11 and of the layout
+trials r16 to r35 are the flow's own final report (setup at SS and hold at
+FF, with the router's extraction), and the overflow is that of global
+routing after its repairs. The figures of r11 are the flow's own final
 report, not the sign-off command's. Runs r12 to r15 are whole runs of the
 sign-off command. Run r13 wrote ``signoff.csv``, and r14 and r15 passed the
 record check against it.
