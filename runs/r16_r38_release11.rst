@@ -69,8 +69,8 @@ placement now keeps none of them (``GPL_KEEP_OVERFLOW = 0``), and the repair
 after placement then buffered 790 nets for Liberty's slew and load limits
 (1,672 buffers, 771 slew and 136 load violations). The 1,715 ``remap`` cells
 are cones that the setup repair rebuilt. The layout tool's repair reported one
-net ahead of a reset pin or into a macro that switching neighbours could flip
-(RSZ-9970) and no further crosstalk cure.
+net ahead of a reset pin or into a macro that switching neighbours could flip,
+and no further crosstalk cure.
 
 ``make check-dont-use`` fails on any listed cell of the final layout that the
 scan netlist does not already hold with the same master. It fails on the
