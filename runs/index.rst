@@ -90,6 +90,8 @@ r37    7ad48b8     make signoff from a fresh       sign-off      +20.0    0.0   
                    clone: PASS, check-views fails
 r38    cd708f8     release run (--release),        sign-off      +20.0    0.0      +8.6     36        0     80,905   11,668
                    record passes; release 1.1
+r39    1c442e5     make signoff from a fresh       sign-off      +20.0    0.0      +8.6     36        0     80,905   11,668
+                   clone: PASS, 24 of 24 steps
 =====  ==========  ==============================  ============  =======  =======  =======  ========  ====  =======  ========
 
 Runs r05 and r06 are timed with propagated clocks after the tree and repair,

@@ -1,12 +1,12 @@
-Release 1.1: runs r16 to r38
+Release 1.1: runs r16 to r39
 ============================
 
 Release 1.1 recovers area and power from the release 1.0 layout (commit
 911c4dc, runs r13 to r15) without a change of RTL, constraints or outline.
 Runs r16 to r35 are layout runs of the flow, each judged at the end of the
 flow by its own final report and by ``make hold-classes``. Runs r32, r36 and
-r38 are whole runs of the sign-off command, and r37 is ``make signoff`` from a
-fresh clone. Picture: ``pictures/r31_final.png``, the routed layout of run
+r38 are whole runs of the sign-off command, and r37 and r39 are ``make
+signoff`` from a fresh clone. Picture: ``pictures/r31_final.png``, the routed layout of run
 r31, which runs r32 to r38 judged.
 
 Before and after
@@ -208,6 +208,7 @@ r35   with read-data delay at the ports (dropped)                     11,737.0  
 r36   make signoff-record on r31: SIGNOFF PASS, 28 passed             11,668.4     67.8     48.7
 r37   make signoff in a fresh clone: SIGNOFF PASS, check-views fails
 r38   signoff run --release: SIGNOFF PASS, 29 passed, nothing open
+r39   make signoff in a fresh clone of 1c442e5: PASS, 24 of 24 steps
 ====  ==============================================================  ===========  =======  =======
 
 Runs r18, r20 (second folder), r24 to r28 and r33 to r35 ran in a second
@@ -256,6 +257,13 @@ the record check at 17 of 17 against r36, the same figures line, and the same
 final database (the manifest's database digest ca2c16f6... equals that of
 the working build). Of the 24 steps, 23 passed and check-views failed on the
 sample path alone (6 items, below), which commit cd708f8 lists as open.
+
+Run r39 is ``make signoff`` in a fresh clone of commit 1c442e5 (release 1.1
+with its documents), with an empty HOME and an empty build folder: SIGNOFF
+PASS, the record check at 17 of 17, the same final database (sha256
+ca2c16f6...) and all 24 steps passed, check-views among them with its six
+open items. A trial of the CI script in a fresh clone of commit 7217ed1
+passed 25 of 25 steps.
 
 Run r38 is ``signoff run signoff/tce.toml -j 8 --release`` in the working
 checkout: SIGNOFF PASS with nothing open, 29 passed, the record
