@@ -8,14 +8,7 @@ module tce_clock_gate #(
 );
 
   // drive strengths by load band
-  if (DRIVE == 1) begin : g_x1
-    ICGx1_ASAP7_75t_L u_icg (
-      .CLK  (clk),
-      .ENA  (enable),
-      .SE   (test_enable),
-      .GCLK (gated_clk)
-    );
-  end else if (DRIVE == 3) begin : g_x3
+  if (DRIVE == 3) begin : g_x3
     ICGx3_ASAP7_75t_L u_icg (
       .CLK  (clk),
       .ENA  (enable),
