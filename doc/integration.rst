@@ -445,12 +445,10 @@ Neither model carries the timing derates of the constraints, so the chip must
 derate the arcs itself, and the doubled derate of the SRAMs inside the block
 is then lost. ``make check-views`` holds each model's clock-to-output of
 ``n_rd_valid`` to flat timing of the final layout without derates within 5 ps
-and 1%. The release 1.0 models met that within 3 ps. The release 1.1 models
-do not: they give that output 7.9 to 15.7 ps earlier than flat timing (at
-the slow corner 403.0 against 415.5 ps early and 487.6 against 502.7 ps
-late, run r37), and the cause was not found. Until it is, a top timed with
-these models must take the block's outputs as up to 16 ps later than the
-models say, and flat timing of the chip stays the reference.
+and 1%. The model's table is read at the sample load plus the pin capacitance
+that the model gives the output, because that capacitance holds the block's own
+wire to the port and a timer adds it to the load. Read so, the release 1.1
+models lie within 0.3 ps of flat timing at every corner and in both modes.
 
 The abstract has been read by the router in an empty test floorplan (``make
 check-abstract``): every one of the 1,290 signal pins has an access point

@@ -316,12 +316,16 @@ def clock_to_output(library, sample, clock, slew, load):
     pin = next((pin for pin in pins if pin.names == [sample]), None)
     if pin is None:
         raise ValueError(f"no pin {sample}")
+    # a timer loads the pin with its own capacitance too, which holds the block's wire to the port
+    own = {edge: float(pin.attributes.get(f"{edge}_capacitance", pin.attributes.get("capacitance", 0.0)))
+           for edge in ("rise", "fall")}
     delays = []
     for arc in pin.children("timing"):
         if arc.attributes.get("related_pin") != clock or arc.attributes.get("timing_type") not in ("rising_edge", "falling_edge"):
             continue
-        for table in arc.children("cell_rise") + arc.children("cell_fall"):
-            delays.append(table_value(table, templates, slew / times, load / loads) * times)
+        for edge in ("rise", "fall"):
+            for table in arc.children(f"cell_{edge}"):
+                delays.append(table_value(table, templates, slew / times, load / loads + own[edge]) * times)
     if not delays:
         raise ValueError(f"no arc from {clock} to {sample}")
     return min(delays), max(delays)
