@@ -9,6 +9,24 @@ foreach bterm [$block getBTerms] {
   }
 }
 
+# the spare cells drive nothing and stay out of the compare, with their tie nets
+set spare_nets {}
+foreach net [$block getNets] {
+  if { [string match spare_* [$net getName]] } {
+    $net setDoNotTouch 0
+    lappend spare_nets $net
+  }
+}
+foreach inst [$block getInsts] {
+  if { [string match spare_* [$inst getName]] } {
+    $inst setDoNotTouch 0
+    odb::dbInst_destroy $inst
+  }
+}
+foreach net $spare_nets {
+  odb::dbNet_destroy $net
+}
+
 set taps {}
 foreach master [[lindex [[ord::get_db] getLibs] 0] getMasters] {
   if { [$master getType] eq "CORE_WELLTAP" } {
