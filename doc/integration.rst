@@ -271,6 +271,92 @@ outside the chains     the ten flops of the five synchronizers
 The order of the flops in each chain is held in the netlist only. No scan
 description file is handed off.
 
+Spare cells
+-----------
+
+The layout holds 41 groups of spare cells for metal-only changes. They are
+created right after global placement, on a grid of 13 columns and 4 rows
+laid evenly over the core, with a pitch of 27.82 um in x and 22.61 um in y.
+Each group is placed on the legal stretch of a row nearest its grid point,
+outside the macros and their halos, the pin escapes, the blockage under the
+macro row and the tap cells. Grid points that fall on a macro thus move into
+the channel beside it or onto the rows above it. A point whose group would
+land within half the nominal pitch (15 um) of a group already placed gets
+none, which leaves out 11 of the 52 points. The step fails when any point of
+a row lies more than 23 um from a group centre, so each logic cell has a
+group within 25 um.
+
+A group lies in one row with its cells abutted, 4.0 um wide. It is named
+``spare_gCC_RR`` after the column and row of its grid point, counted from
+the south-west corner, and its cells carry that name as a prefix.
+
+====================  =========================  =====  ===========================
+Cell                  Master                     Count  Instance
+====================  =========================  =====  ===========================
+tie low               ``TIELOx1_ASAP7_75t_L``    1      ``spare_gCC_RR_tielo``
+2-input NAND          ``NAND2x1_ASAP7_75t_L``    2      ``spare_gCC_RR_nand2_0``, 1
+2-input NOR           ``NOR2x1_ASAP7_75t_L``     2      ``spare_gCC_RR_nor2_0``, 1
+inverter              ``INVx1_ASAP7_75t_L``      2      ``spare_gCC_RR_inv_0``, 1
+AND-OR-invert         ``AOI21x1_ASAP7_75t_L``    1      ``spare_gCC_RR_aoi21_0``
+OR-AND-invert         ``OAI21x1_ASAP7_75t_L``    1      ``spare_gCC_RR_oai21_0``
+buffer                ``BUFx2_ASAP7_75t_L``      1      ``spare_gCC_RR_buf_0``
+flip-flop, no scan    ``DFFHQNx1_ASAP7_75t_L``   1      ``spare_gCC_RR_dff_0``
+====================  =========================  =====  ===========================
+
+A group takes 1.08 um2, and the 41 groups hold 451 cells and 44.2 um2, which
+is 0.38% of the standard-cell area of release 1.1 (11,668 um2, run r31).
+No master of a group is on the don't-use list.
+
+Every input of a group, the flop's ``D`` and ``CLK`` included, is on the
+group's tie net ``spare_gCC_RR_low``, driven by its ``TIELOx1``. The outputs
+have no net. The cells are fixed and marked dont_touch, as are the tie nets,
+so the repairs, the clock-tree builder, the ECO stage and the fill stage leave
+them as placed. No clock reaches a spare flop, because its ``CLK`` is on the
+tie net. The spare flops have no scan input and are outside the scan swap
+and the chains.
+
+The project's equivalence run removes the spare cells and their tie nets
+from the netlist that it compares. The sign-off's own equivalence and RTL
+checks read the final netlist with the spare cells in it. Their compare
+points are the outputs, registers and macro inputs of the synthesized
+netlist, so the spare cells, which reach none of them, are not compared.
+
+``make check-spares`` reads the final DEF with the placed DEF beside it and
+writes the groups, their centres and each cell's master and place to
+``build/so/spare_cells.txt``. It fails on a spare output with a net that
+reaches another pin, a spare input that is not on the net of a tie cell, a
+group of the placed layout that is missing or holds no gate or flop, a
+spare cell that is not fixed or whose master is on the don't-use list or is
+not a NAND, NOR, inverter, AOI, OAI, multiplexer, buffer or plain flip-flop,
+a logic cell farther than 25 um from every group centre, spare cells above
+1% of the standard-cell area, and a DEF that it cannot read.
+
+Metal-only changes
+~~~~~~~~~~~~~~~~~~
+
+A change that uses the spare cells alters the signal wiring on V1 to M7
+only. The cells' own layers up to M1, the supply grid and every placement
+stay as built. The change is made on the routed database:
+
+1. Take the group nearest the logic to be changed from the list of
+   ``make check-spares``.
+2. Disconnect each input that the new logic uses from the tie net and
+   connect it to its new net. Disconnect the loads from their old driver and
+   connect them to the spare output.
+3. A spare flop takes its ``CLK`` from the nearest leaf net of ``clk``. Its
+   arrival then counts in the skew, which must stay within the budgets of the
+   Tulear-TCE specification, section Clock budgets.
+4. Rename each spare cell that was taken into use so that its name no longer
+   starts with ``spare_``. The check then counts it as logic.
+5. Destroy the wires of every net that was touched, tie nets included, and
+   route those nets again with incremental global routing and detailed
+   routing, leaving the placement and the fill cells as they are.
+
+``make check-spares``, the project's other checks and the sign-off must
+then pass again, with the equivalence runs against the changed RTL. A group
+whose gates and flop have all been used fails the check as empty, and stays
+open in the pending list with its reason.
+
 Hand-off views
 --------------
 

@@ -67,6 +67,7 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # and the repair after placement, which now buffers for the slew and load limits alone, left 81 um2
 # less cell area at the end of the flow (runs r17 and r18)
 export GPL_KEEP_OVERFLOW      = 0
+export POST_GLOBAL_PLACE_TCL  = $(PROJECT_DIR)/flow/spare_cells.tcl
 export POST_DETAIL_PLACE_TCL  = $(PROJECT_DIR)/flow/place_repair.tcl
 export TCE_PLACE_SETUP_MARGIN = 20
 

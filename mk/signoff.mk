@@ -9,11 +9,11 @@ SDC_SHIFT     ?= constraints/tce_shift.sdc
 
 # each step runs on its own, and a failing one does not stop the next
 CI_STEPS ?= signoff-front model-test unit setup synth floorplan place signoff-early check-floorplan check-placed \
-  route eco final check-routed check-final check-dont-use equivalence-final scan-shift reset-x views check-views \
+  route eco final check-routed check-final check-dont-use check-spares equivalence-final scan-shift reset-x views check-views \
   check-abstract check-withdrawn check-faults gate-faults
 
 .PHONY: ci signoff signoff-front signoff-early signoff-full check-floorplan check-placed check-routed check-final \
-  final-figures equivalence-final check-withdrawn check-faults check-dont-use
+  final-figures equivalence-final check-withdrawn check-faults check-dont-use check-spares
 
 ci:
 	$(PYTHON) scripts/ci_steps.py --make "$(MAKE)" --logs $(CHECK_DIR)/ci $(CI_STEPS)
@@ -40,7 +40,7 @@ check-withdrawn:
 	$(PYTHON) scripts/check_withdrawn.py $(BUILD) rtl sim --exclude $(CHECK_DIR)/faults
 
 check-faults:
-	$(PYTHON) tests/faults/run_faults.py --out $(CHECK_DIR)/faults --def $(PLACED_DEF) \
+	$(PYTHON) tests/faults/run_faults.py --out $(CHECK_DIR)/faults --def $(PLACED_DEF) --final-def $(RESULTS)/6_final.def \
 	  --dont-use '$(DONT_USE)' --fill-cells "$(FLOW_FILL_CELLS)" \
 	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --netlist $(SYNTH_NETLIST) \
 	  --placed-check --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
@@ -80,6 +80,11 @@ check-dont-use:
 	$(PYTHON) scripts/check_dont_use.py --patterns '$(DONT_USE)' --fill-cells "$(FLOW_FILL_CELLS)" \
 	  --final-def $(RESULTS)/6_final.def --scan-def $(RESULTS)/2_floorplan.def
 
+# the spare-cell groups of the final layout against those that placement made, with a list of them
+check-spares:
+	$(PYTHON) scripts/spare_cells.py --def $(RESULTS)/6_final.def --placed-def $(PLACED_DEF) \
+	  --lef $(CELL_LEFS) $(MACRO_LEFS) --patterns '$(DONT_USE)' --report $(CHECK_DIR)/spare_cells.txt
+
 # the whole sign-off, which holds the memory of the machine for its length, so it runs alone
 SIGNOFF_FULL_THREADS ?= 8
 
@@ -94,7 +99,7 @@ signoff-record:
 
 # from a clean checkout to the GDS, then the command and the project's own checks, each on its own
 SIGNOFF_STEPS ?= setup synth floorplan place cts route eco final signoff-full check-floorplan check-placed \
-  check-routed check-final check-dont-use equivalence-final scan-shift reset-x views check-views check-abstract \
+  check-routed check-final check-dont-use check-spares equivalence-final scan-shift reset-x views check-views check-abstract \
   check-withdrawn check-faults gate-faults view-faults
 
 signoff:

@@ -539,7 +539,9 @@ def main():
               + (f": {', '.join((high_pins + high_wires)[:5])}" if high_pins or high_wires else ""))
 
     # scan flops
-    flops = {name: master for name, (master, _, _) in layout.components.items() if FLOP.match(master)}
+    # the spare flops stay out of the chains
+    flops = {name: master for name, (master, _, _) in layout.components.items()
+             if FLOP.match(master) and not name.startswith("spare_")}
     latches = [name for name, (master, _, _) in layout.components.items() if LATCH.match(master)]
     stages = {name for name in flops if in_synchronizer(name, synchronizers)}
     plain = sorted(name for name in flops if name not in stages and not SCAN_FLOP.match(flops[name]))

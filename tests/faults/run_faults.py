@@ -78,11 +78,35 @@ def damage_def(text, pin, macro, flop):
     return "\n".join(lines)
 
 
+def drop_statements(text, section, unwanted):
+    """Remove the statements of a DEF section whose name unwanted() accepts, and count the rest again."""
+    start = text.index(f"\n{section} ") + 1
+    end = text.index(f"\nEND {section}\n", start)
+    header, body = text[start:end].split("\n", 1)
+    kept = []
+    statement = []
+    dropped = 0
+    for line in body.split("\n"):
+        statement.append(line)
+        if not line.rstrip().endswith(";"):
+            continue
+        if unwanted(statement[0].split()[1]):
+            dropped += 1
+        else:
+            kept.extend(statement)
+        statement = []
+    if statement or not dropped:
+        raise SystemExit(f"the {section} section has {'a statement cut off' if statement else 'nothing to remove'}")
+    count = int(header.split()[1]) - dropped
+    return text[:start] + f"{section} {count} ;\n" + "\n".join(kept) + text[end:]
+
+
 # each fault is a damaged copy of a built view, or a small view written here, so that no layout is kept in the repository
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", type=Path, required=True)
     parser.add_argument("--def", dest="layout", type=Path, required=True)
+    parser.add_argument("--final-def", type=Path, required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--netlist", type=Path, required=True)
     parser.add_argument("--dont-use", required=True, help="the flow's don't-use list in one string")
@@ -291,6 +315,73 @@ def main():
            dont_use_check(args.layout, dont_use / "missing.def", "", ""),
            [r"^FAIL  dont_use/scan-def\s+no file \S+missing.def", r"^FAIL  dont_use/patterns\s+the don't-use list is empty",
             r"^FAIL  dont_use/fill\s+no fill cells given"], report)
+
+    # spare check on a spare output put on a logic net, a group taken out or left with its tie cell alone,
+    # an input off its tie net, a barred master, a spare left movable, a logic cell far away, too many spares
+    # and a cut component
+    spares = out / "spares"
+    spares.mkdir(exist_ok=True)
+    final = args.final_def.read_text()
+
+    # each damaged copy is as large as the layout, so it is kept only when the check misses it
+    def spare_case(name, final_def, patterns):
+        expect(name, spare_check(final_def), patterns, report)
+        if report[-1][1]:
+            final_def.unlink()
+
+    def spare_check(final_def):
+        return [sys.executable, "scripts/spare_cells.py", "--def", str(final_def), "--placed-def", str(args.layout),
+                "--lef", *args.lef, "--patterns", args.dont_use, "--report", str(final_def.with_suffix(".txt"))]
+
+    group = re.search(r"^\s*- (spare_g\d+_\d+)_nand2_0 ", final, re.M).group(1)
+    tie_net = re.search(rf"^\s*- ({group}_\S+) \( {group}_tielo L \)", final, re.M).group(1)
+    logic_net = re.search(r"^\s*- (?!spare_)(\S+) \( (?!PIN )\S+ \S+ \) \( \S+ \S+ \)", final[final.index("\nNETS "):], re.M).group(1)
+    (spares / "driven.def").write_text(re.sub(rf"^(\s*- {re.escape(logic_net)} )", rf"\g<1>( {group}_inv_0 Y ) ",
+                                              final, count=1, flags=re.M))
+    spare_case("spare check on a spare output on a logic net", spares / "driven.def",
+               [rf"^FAIL  spares/outputs\s+1 spare outputs connected: {group}_inv_0/Y on {re.escape(logic_net)} with \d+ other pins"])
+
+    removed = drop_statements(final, "COMPONENTS", lambda name: name.startswith(group + "_"))
+    removed = drop_statements(removed, "NETS", lambda name: name == tie_net)
+    (spares / "removed.def").write_text(removed)
+    spare_case("spare check on a layout without one group", spares / "removed.def",
+               [rf"^FAIL  spares/groups\s+\d+ groups, \d+ in the placed layout; missing: {group}$"])
+
+    emptied = drop_statements(final, "COMPONENTS", lambda name: name.startswith(group + "_") and name != f"{group}_tielo")
+    (spares / "emptied.def").write_text(re.sub(rf" \( {group}_(?!tielo )\S+ \S+ \)", "", emptied))
+    spare_case("spare check on a group left with its tie cell alone", spares / "emptied.def",
+               [rf"^FAIL  spares/empty\s+1 groups without a gate or flop: {group}$"])
+
+    (spares / "untied.def").write_text(final.replace(f" ( {group}_nand2_0 A ) ", " ", 1))
+    spare_case("spare check on an input off its tie net", spares / "untied.def",
+               [rf"^FAIL  spares/inputs\s+1 spare inputs not on a tie cell: {group}_nand2_0/A open"])
+
+    (spares / "barred.def").write_text(re.sub(rf"^(\s*- {group}_nand2_1 )NAND2x1_", r"\g<1>NAND2xp5_", final, count=1, flags=re.M))
+    spare_case("spare check on a barred master", spares / "barred.def",
+               [rf"^FAIL  spares/cells\s+1 of \d+ spare cells barred .*{group}_nand2_1 \(NAND2xp5_ASAP7_75t_L, listed as \*xp\*_ASAP7\*\)"])
+
+    (spares / "movable.def").write_text(re.sub(rf"^(\s*- {group}_dff_0 \S+ \+ )FIXED ", r"\g<1>PLACED ", final, count=1, flags=re.M))
+    spare_case("spare check on a movable spare", spares / "movable.def",
+               [rf"^FAIL  spares/fixed\s+1 spare cells not fixed: {group}_dff_0$"])
+
+    stray = re.search(r"^\s*- (?!spare_)(\S+) (?:NAND|NOR|INV|BUF)\w+ \+ PLACED \(", final, re.M).group(1)
+    (spares / "far.def").write_text(re.sub(rf"^(\s*- {re.escape(stray)} \S+ \+ PLACED )\( \S+ \S+ \)", r"\g<1>( 900000 900000 )",
+                                           final, count=1, flags=re.M))
+    spare_case("spare check on a logic cell far from every group", spares / "far.def",
+               [rf"^FAIL  spares/reach\s+.* 1 beyond 25 um: {re.escape(stray)} "])
+
+    start = final.index("\nCOMPONENTS ") + 1
+    count = int(final[start:].split(None, 2)[1])
+    flop = re.search(rf"^\s*- {group}_dff_0 (\S+ \+ FIXED \( \S+ \S+ \) \S+ ;)", final, re.M).group(1)
+    extra = "".join(f"    - {group}_dff_{index} {flop}\n" for index in range(1, 2001))
+    header_end = final.index("\n", start) + 1
+    (spares / "crowded.def").write_text(final[:start] + f"COMPONENTS {count + 2000} ;\n" + extra + final[header_end:])
+    spare_case("spare check on spares over the area share", spares / "crowded.def",
+               [r"^FAIL  spares/area\s+\S+ um2 of \S+ um2 standard-cell area \(\S+%\), at most 1%"])
+
+    (spares / "cut.def").write_text(re.sub(rf"^(\s*- {group}_buf_0) .*$", r"\1", final, count=1, flags=re.M))
+    spare_case("spare check on a component cut short", spares / "cut.def",
+               [r"^FAIL  spares/read\s+\S+cut.def:\d+: unreadable statement: - \S+_buf_0 - "])
 
     missed = [name for name, caught, _, _ in report if not caught]
     print(f"{len(report) - len(missed)} passed, {len(missed)} failed")
