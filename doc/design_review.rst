@@ -3,7 +3,9 @@ Design review
 
 The plan was reviewed before design work by reviewers who worked concrete
 cases through it. A second reading of the plan added cases D1 to D6,
-writing the specification added E1, and the protocol models added M1 and M2. Each row gives the failing case, its
+writing the specification added E1, and the protocol models added M1 and M2. The
+clock-gating plan of release 1.2 was reviewed in the same way (G1 to G5). Each
+row gives the failing case, its
 severity, the fix, and the test or run that covers it. Bench runs are named by
 their plusargs (``+test=NAME``) and protocol models by their file under
 ``model/murphi``.
@@ -155,3 +157,58 @@ their plusargs (``+test=NAME``) and protocol models by their file under
      - high
      - No retry replay is scheduled while a slot is filling or replaying.
      - ``lookup_pipeline.m``; unit bench case ``case_retry_behind_store``
+   * - G1
+     - A gate on an SRAM clock pin clocks the macro late. An ICGx2 that drives
+       one macro clock pin (about 30 fF with wire) gives about 96 ps of delay
+       and 177 ps of slew at SS, against 37 and 37 ps for the BUFx12f it would
+       replace, so the macros clock about 60 ps after their flops and the
+       address-tag macro to ``slot_phase`` path fails setup.
+     - high
+     - The gate stands in the SRAM wrapper, one level above the per-pin clock
+       buffer, which stays. Its enable is a register or a short cone of
+       registers, and the layout hangs it two levels above the nearest leaf
+       buffer, so that the macro arrival is budgeted with the tree.
+     - sign-off timing (setup out of the macros, hold into them, clock-pin
+       slew) of the release 1.2 layout
+   * - G2
+     - Gated macro clocks break equivalence with the frozen RTL, and in
+       simulation an idle macro sees no edge, so the model rule that read
+       data is unknown after a cycle without a read never fires and a late
+       use of read data goes unseen.
+     - high
+     - Equivalence with the frozen RTL boxes the wrappers, and each gated
+       wrapper is proven once against the ungated one with read data free
+       after a cycle without a read. Checkers on the ungated clock stop the
+       simulation on any use of read data outside the cycle after its read.
+     - ``make equivalence-frozen``; ``make wrapper-proof``; ``make
+       check-late-read`` (a planted late use of the key words)
+   * - G3
+     - Every reset is synchronous. An enable built from the write condition
+       alone never clocks the valid and dirty bits or the PLRU sets that reset
+       and the flush clear, so from a random start the cache reports false
+       hits.
+     - high
+     - Each enable is every load condition of its registers: every write
+       port, the reset of the domain where the registers have one, and every
+       broadcast clear. The test enable opens every gate.
+     - reset assertions in the RTL for each gated array; gate-level runs from
+       random starts; ``+test=core_reset``
+   * - G4
+     - One gate per array entry is too fine. More than 600 gates would drive
+       one to three flops each, with ICGx2 delays from 20 to 76 ps, a spread
+       that the 42 ps skew budget at FF cannot absorb.
+     - high
+     - Gates drive groups of 8 to 32 flops that share an enable and sit
+       together (a set's row, a word, an entry), sized by load band (ICGx4 to
+       16 flops, ICGx5 to 32). A compact group is driven by its gate alone.
+     - ``make hold-classes``, skew at FF and cell area of the release 1.2
+       layout
+   * - G5
+     - DRC over every die window is out of reach. On the release 1.0 layout
+       19 draws covered 276 of 370 windows, and the 94 left lie over the
+       SRAMs, which are empty cells in the GDS.
+     - medium
+     - Draws with further seeds cover the windows that hold standard cells or
+       routing, until several seeds in a row add none, and the windows left
+       are listed with their reason.
+     - ``make drc-windows`` on the release 1.2 layout

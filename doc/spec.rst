@@ -338,9 +338,181 @@ synchronizer's first stage. ``scan_en`` reaches the flops and clock gates
 through a buffer tree that the layout repair builds, with three buffers on the
 port's own net.
 
-Clock gates use the kit's ICG cell. Their test enable is ``scan_en``, so every
-gated register shifts. They gate each round unit, the fill-slot line buffers,
-the write-back buffer, the release queue and the register banks.
+Clock gating
+~~~~~~~~~~~~
+
+Every register group of 8 bits or more that holds its value in some cycles
+stands behind a clock gate (``tce_clock_gate``, the kit's ICG cell). A gate's
+enable is every load condition of its registers: each write port, the reset of
+the unit where the registers have one, and every broadcast clear (the flush
+invalidate of the valid and dirty bits). Its test enable is ``scan_en``, so
+every gated register shifts. Where the registers of a group have no reset, the
+gate also opens in reset and the register keeps its own write condition, so
+that reset leaves it as it is. The gate takes a drive strength by load band:
+ICGx2 for a gate that drives a subtree or one macro clock buffer, ICGx4 for 8
+to 16 flops and ICGx5 for 17 to 32. No gate drives fewer than 8 flops.
+
+.. list-table:: Register gates
+   :header-rows: 1
+   :widths: 30 8 34 28
+
+   * - Gates
+     - Flops each
+     - Enable
+     - Registers
+   * - ``u_cache.u_check.g_result[0..63]``
+     - 18
+     - result write of that ID, reset
+     - ``result_tags``, ``result_verdict`` of one entry
+   * - ``u_cache.u_check.g_done[0..3]``
+     - 16
+     - a set or clear in that block of 16 IDs, reset
+     - ``lookup_done``
+   * - ``u_cache.u_lookup.g_row[0..63]``
+     - 11
+     - fill, eviction, tag store or touch of that set, flush invalidate, reset
+     - ``valid``, ``dirty`` and ``plru`` of one set
+   * - ``u_cache.u_lookup.g_words[0..3].g_half[0..1]``
+     - 32
+     - tag-store lookup, reset
+     - ``s2_words``, one half word
+   * - ``u_cache.u_lookup.u_store_mask_gate``
+     - 8
+     - a store, or a mask bit to clear, reset
+     - ``s2_store_mask``
+   * - ``u_cache.u_ingress.u_mask_gate``
+     - 24
+     - a lookup, fill or read-out plan, or an enable to clear, reset
+     - ``s0_data_ce``, ``s0_data_we``, ``s0_tag_ce``, ``s0_tag_we``
+   * - ``u_cache.u_fill.g_next[0..15]``
+     - 28
+     - every lookup
+     - ``next_id``, ``next_write`` of four entries
+   * - ``u_cache.u_fill.g_list[0..5]``
+     - 14
+     - append, pop or burst of that list, reset
+     - ``list_head``, ``list_tail``, ``head_write``, ``list_busy``
+   * - ``u_cache.u_fill.g_slot[0..3]``
+     - 32
+     - eviction into that slot
+     - ``slot_line``, ``slot_way``, ``slot_wb``
+   * - ``u_cache.u_fill`` order, write-back line, phase, count and flush-line gates
+     - 8 to 29
+     - eviction; read-out of word 0; a phase step or reset; allocation, beat
+       or word grant; flush start or step, reset
+     - ``order_slot``, ``wb_line``, ``slot_phase``, ``slot_beats`` and
+       ``slot_word``, ``flush_line``
+   * - ``u_cache.u_mem_port.g_read_entry[0..7]`` (two gates each)
+     - 20
+     - push into that read entry
+     - ``read_id``, ``read_addr``
+   * - ``u_cache.u_mem_port`` tag and request gates
+     - 15 to 22
+     - tag push; tag or read pop
+     - ``tag_wb``, ``tag_slot``, ``s_mreq_*``
+   * - ``u_cache.u_pending.g_quarter[0..3]``
+     - 16 to 23
+     - a set or free in that quarter of the IDs, reset
+     - ``pending``, ``pending_count``
+   * - ``u_tweak.g_queue[0..7].g_word[0..1]``
+     - 32
+     - push into that entry, reset
+     - ``queue``, one word of an entry
+   * - ``u_tweak`` fetch, plaintext, key and result gates (15 gates)
+     - 8 to 32
+     - the stage's valid, reset
+     - ``fetch_*``, ``plain_*``, ``key_plain``, ``key_value``,
+       ``result_id``, ``result_verdict``, ``result_tweak``
+   * - ``u_return.g_arrival[0..3].g_beat[0..1]``
+     - 16
+     - a beat or a free in that block of 16 IDs, reset
+     - ``arrived``
+   * - ``u_regs`` command, held-access and read-data gates (6 gates)
+     - 11 to 32
+     - command latch or execute; port start or done, with the register-port
+       reset behind ``u_reg_clock_mux``
+     - ``command_*``, ``core_rdata``, ``held_*``, ``reg_rdata``
+
+The gates of release 1.1 stay: one on each round unit, the fill-slot line
+buffers, the write-back buffer, the release queue entries and the register
+banks. Each gated array that reset or the flush clears has an assertion in the
+RTL that it is clear in the cycle after.
+
+The registers of 8 bits or more left ungated load in every cycle, so a gate
+would change what they hold.
+
+.. list-table:: Registers of 8 bits or more on the free clock
+   :header-rows: 1
+   :widths: 40 12 48
+
+   * - Register
+     - Bits
+     - Load
+   * - ``u_cache.u_check.wq_line_addr``, ``wq_tags``
+     - 34, 16
+     - ``s2_addr`` and the tags, every cycle
+   * - ``u_cache.u_lookup.s1_addr``, ``s2_addr``, ``s2_slots``
+     - 34, 34, 64
+     - the stage before, every cycle
+   * - ``u_cache.u_ingress.s0_addr``
+     - 34
+     - the next word or plan address, every cycle; bits 16 to 9 address the
+       macros in idle cycles too
+   * - ``u_tweak.admit_write``
+     - 64
+     - the queue head, every cycle, which keeps the admission decision off its
+       enables
+   * - ``u_return.beats_in``
+     - 64
+     - both arrival flags, every cycle; a gate would rest on an invariant that
+       the equivalence with the frozen RTL cannot use
+
+The next-pointer gates of the fill lists open on every lookup. The entry that
+a lookup writes comes from the list pointer, about 600 ps deep from the slot
+compare, and it missed the gate's enable setup (52 ps at SS) by 130 ps (run
+r44), so the entry choice stays inside the gate as the register's write
+condition.
+
+SRAM clocks
+~~~~~~~~~~~
+
+Each macro clock pin stands behind a gate in its SRAM wrapper, one level above
+the pin's own clock buffer, which the layout adds. The register files have one
+gate for the read clock and one for the write clock. Each enable is a register
+or a short cone of registers that is high in every cycle with an access.
+
+.. list-table:: SRAM clock gates
+   :header-rows: 1
+   :widths: 32 40 28
+
+   * - Wrappers
+     - Enable
+     - Source
+   * - ``u_cache.u_lookup.g_data[0..7]``
+     - ``s0_data_ce`` or ``s2_store_mask`` of that macro, reset
+     - registers, 2 levels
+   * - ``u_cache.u_lookup.g_tag[0..3]``
+     - ``s0_tag_ce`` of that way, reset
+     - register, 2 levels
+   * - ``u_return.g_bank[0..1]``
+     - a write, or a queued line with the output free, reset
+     - registers, 4 levels
+   * - ``u_cache.u_pending.u_table``
+     - read: a pending-table read or a replay that may be granted; write: a
+       lookup at stage 0; reset
+     - registers, 7 and 2 levels
+   * - ``u_tweak.u_key_low``, ``u_key_high``
+     - read: the fetch stage valid; write: the key write; reset
+     - registers, 2 levels
+
+The saving is the macro model's. Its Liberty charges the clock pin's energy on
+every edge, whatever the access enable, so a gated clock removes that energy
+in idle cycles. A macro that gates its own clock inside would save less.
+
+The wrappers keep the model rule that read data is valid only in the cycle
+after a read. Assertions on the ungated clock in each consumer (``tce_tag_lookup``,
+``tce_return``, ``tce_tweak`` and ``tce_cache``) stop the simulation on any use
+of read data outside that cycle.
 
 Throughput
 ----------

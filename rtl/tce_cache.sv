@@ -153,6 +153,7 @@ module tce_cache (
   tce_ingress u_ingress (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .n_req_valid   (n_req_valid),
     .n_req_ready   (n_req_ready),
     .n_req_data    (n_req_data),
@@ -203,30 +204,34 @@ module tce_cache (
   );
 
   tce_pending u_pending (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .accept        (s0_accept),
-    .accept_id     (s0_id),
-    .accept_word   ({5'b00000, s0_disabled, s0_type, s0_realm, s0_color, s0_id, s0_addr, 6'b000000}),
-    .rd_free       (rd_free),
-    .rd_free_id    (rd_free_id),
-    .wt_free       (wt_free),
-    .wt_free_id    (wt_free_id),
-    .ts_free       (ts_free),
-    .ts_free_id    (ts_free_id),
-    .pending       (pending),
-    .idle          (idle),
-    .pending_count (pending_count),
-    .pt_rd_req     (pt_rd_req),
-    .pt_rd_id      (pt_rd_id),
-    .replay_read   (replay_grant),
-    .replay_id     (replay_id),
-    .pt_rd_data    (pt_rd_data)
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .scan_en         (scan_en),
+    .accept          (s0_accept),
+    .accept_possible (s0_lookup),
+    .accept_id       (s0_id),
+    .accept_word     ({5'b00000, s0_disabled, s0_type, s0_realm, s0_color, s0_id, s0_addr, 6'b000000}),
+    .rd_free         (rd_free),
+    .rd_free_id      (rd_free_id),
+    .wt_free         (wt_free),
+    .wt_free_id      (wt_free_id),
+    .ts_free         (ts_free),
+    .ts_free_id      (ts_free_id),
+    .pending         (pending),
+    .idle            (idle),
+    .pending_count   (pending_count),
+    .pt_rd_req       (pt_rd_req),
+    .pt_rd_id        (pt_rd_id),
+    .replay_read     (replay_grant),
+    .replay_possible (replay_want),
+    .replay_id       (replay_id),
+    .pt_rd_data      (pt_rd_data)
   );
 
   tce_tag_lookup u_lookup (
     .clk              (clk),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
     .s0_lookup        (s0_lookup),
     .s0_drop          (s0_drop),
     .s0_fill          (s0_fill),
@@ -335,6 +340,7 @@ module tce_cache (
   tce_check u_check (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .s2_done        (s2_done),
     .s2_hit         (s2_hit),
     .s2_slots       (s2_slots),
@@ -366,6 +372,7 @@ module tce_cache (
   tce_mem_port u_mem_port (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .drq_push     (s0_accept & (s0_type == 2'd0)),
     .drq_id       (s0_id),
     .drq_addr     (s0_addr),
@@ -409,6 +416,13 @@ module tce_cache (
       wq_push |-> (wq_level < 4'd8) || wq_pop;
   endproperty
   assert property (write_queue_never_overflows);
+
+  // a replay takes its pending-table word only in the cycle after the read
+  property replay_reads_fresh;
+    @(posedge clk) disable iff (!rst_n)
+      plan_replay |-> u_pending.u_table.read_valid;
+  endproperty
+  assert property (replay_reads_fresh) else $error("replay uses the pending-table word outside the cycle after its read");
 `endif
 
 endmodule

@@ -1,6 +1,7 @@
 module tce_check (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        s2_done,
   input  logic [3:0]  s2_hit,
@@ -101,26 +102,60 @@ module tce_check (
   assign ts_free    = s3_valid & (s3_type == TYPE_STORE);
   assign ts_free_id = n_wv_id;
 
-  // result array
+  // result array, one gate per entry
   logic        result_write;
   logic [15:0] result_tags [64];
   logic [1:0]  result_verdict [64];
 
   assign result_write = s2_done & (s2_type == TYPE_READ);
 
-  always_ff @(posedge clk) begin
-    if (result_write) begin
-      result_tags[s2_id]    <= tags;
-      result_verdict[s2_id] <= verdict;
+  for (genvar e = 0; e < 64; e++) begin : g_result
+    logic entry_write;
+    logic entry_clk;
+
+    assign entry_write = result_write & (s2_id == 6'(e));
+
+    tce_clock_gate #(.DRIVE(5)) u_gate (
+      .clk         (clk),
+      .enable      (entry_write | ~rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    // the gate also opens in reset, where the entry has no reset and must hold
+    // the entry is written as one word, so that the arrays read as flops and not as a memory
+    // with a write clock per entry
+    always_ff @(posedge entry_clk) begin
+      if (entry_write) begin
+        {result_tags[e], result_verdict[e]} <= {tags, verdict};
+      end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      lookup_done <= 64'd0;
-    end else begin
-      lookup_done <= (lookup_done & ~({64{rd_admit}} & (64'd1 << rd_admit_id)))
-                   | ({64{result_write}} & (64'd1 << s2_id));
+  // done flags, a gate for each 16
+  logic [63:0] done_clear;
+  logic [63:0] done_set;
+
+  assign done_clear = {64{rd_admit}} & (64'd1 << rd_admit_id);
+  assign done_set   = {64{result_write}} & (64'd1 << s2_id);
+
+  for (genvar g = 0; g < 4; g++) begin : g_done
+    logic group_clk;
+
+    tce_clock_gate #(.DRIVE(4)) u_gate (
+      .clk         (clk),
+      .enable      ((|done_clear[16 * g +: 16]) | (|done_set[16 * g +: 16]) | ~rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (group_clk)
+    );
+
+    always_ff @(posedge group_clk) begin
+      if (!rst_n) begin
+        lookup_done[16 * g +: 16] <= 16'd0;
+      end else begin
+        lookup_done[16 * g +: 16] <= (lookup_done[16 * g +: 16] & ~done_clear[16 * g +: 16])
+                                   | done_set[16 * g +: 16];
+      end
     end
   end
 
@@ -139,5 +174,12 @@ module tce_check (
       result_write |-> !lookup_done[s2_id];
   endproperty
   assert property (one_result_per_read);
+
+`ifndef SYNTHESIS
+  property done_cleared_in_reset;
+    @(posedge clk) !rst_n |=> (lookup_done == 64'd0);
+  endproperty
+  assert property (done_cleared_in_reset);
+`endif
 
 endmodule

@@ -8,8 +8,17 @@ module tce_clock_gate #(
 );
 
   // drive strengths by load band
-  if (DRIVE == 3) begin : g_x3
-    ICGx3_ASAP7_75t_L u_icg (
+  // a gate that drives a subtree or one macro clock buffer takes x2, a gate that drives
+  // 8 to 16 flops x4 and one that drives 17 to 32 flops x5
+  if (DRIVE == 5) begin : g_x5
+    ICGx5_ASAP7_75t_L u_icg (
+      .CLK  (clk),
+      .ENA  (enable),
+      .SE   (test_enable),
+      .GCLK (gated_clk)
+    );
+  end else if (DRIVE == 4) begin : g_x4
+    ICGx4_ASAP7_75t_L u_icg (
       .CLK  (clk),
       .ENA  (enable),
       .SE   (test_enable),

@@ -1,6 +1,7 @@
 module tce_ingress (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        n_req_valid,
   output logic        n_req_ready,
@@ -184,15 +185,32 @@ module tce_ingress (
       s0_new     <= 1'b0;
       s0_fill    <= 1'b0;
       s0_readout <= 1'b0;
-      s0_data_ce <= 8'h00;
-      s0_data_we <= 8'h00;
-      s0_tag_ce  <= 4'h0;
-      s0_tag_we  <= 4'h0;
     end else begin
       s0_lookup  <= lookup_next;
       s0_new     <= take_new;
       s0_fill    <= plan_fill;
       s0_readout <= plan_readout;
+    end
+  end
+
+  // the enables clear in the cycle after an operation, so the gate stays open while one is set
+  logic mask_clk;
+
+  tce_clock_gate #(.DRIVE(5)) u_mask_gate (
+    .clk         (clk),
+    .enable      (lookup_next | plan_fill | plan_readout
+                  | (|{s0_data_ce, s0_data_we, s0_tag_ce, s0_tag_we}) | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (mask_clk)
+  );
+
+  always_ff @(posedge mask_clk) begin
+    if (!rst_n) begin
+      s0_data_ce <= 8'h00;
+      s0_data_we <= 8'h00;
+      s0_tag_ce  <= 4'h0;
+      s0_tag_we  <= 4'h0;
+    end else begin
       if (lookup_next) begin
         s0_data_ce <= word_next[8] ? 8'b1010_1010 : 8'b0101_0101;
         s0_data_we <= 8'h00;
@@ -282,5 +300,12 @@ module tce_ingress (
       (take_new & (new_type == TYPE_READ)) |-> (drq_free != 4'd0);
   endproperty
   assert property (new_read_has_credit);
+
+`ifndef SYNTHESIS
+  property macro_enables_cleared_in_reset;
+    @(posedge clk) !rst_n |=> ({s0_data_ce, s0_data_we, s0_tag_ce, s0_tag_we} == 24'd0);
+  endproperty
+  assert property (macro_enables_cleared_in_reset);
+`endif
 
 endmodule

@@ -1,6 +1,7 @@
 module tce_mem_port (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic         drq_push,
   input  logic [5:0]   drq_id,
@@ -37,17 +38,42 @@ module tce_mem_port (
   // four fetches and one write-back at most
   localparam int TAG_DEPTH = 5;
 
-  // data-read queue
-  logic [5:0]  read_id [READ_DEPTH];
-  logic [33:0] read_addr [READ_DEPTH];
-  logic [2:0]  read_head;
-  logic [2:0]  read_tail;
-  logic [3:0]  read_count;
+  // data-read queue, packed because each entry loads on its own gated clocks
+  logic [READ_DEPTH-1:0][5:0]  read_id;
+  logic [READ_DEPTH-1:0][33:0] read_addr;
+  logic [2:0]                  read_head;
+  logic [2:0]                  read_tail;
+  logic [3:0]                  read_count;
 
-  always_ff @(posedge clk) begin
-    if (drq_push) begin
-      read_id[read_tail]   <= drq_id;
-      read_addr[read_tail] <= drq_addr;
+  // two gates to an entry of 40 flops
+  for (genvar entry = 0; entry < READ_DEPTH; entry++) begin : g_read_entry
+    logic take;
+    logic low_clk;
+    logic high_clk;
+
+    assign take = drq_push & (read_tail == 3'(entry));
+
+    tce_clock_gate #(.DRIVE(5)) u_low_gate (
+      .clk         (clk),
+      .enable      (take),
+      .test_enable (scan_en),
+      .gated_clk   (low_clk)
+    );
+
+    tce_clock_gate #(.DRIVE(5)) u_high_gate (
+      .clk         (clk),
+      .enable      (take),
+      .test_enable (scan_en),
+      .gated_clk   (high_clk)
+    );
+
+    always_ff @(posedge low_clk) begin
+      read_id[entry]         <= drq_id;
+      read_addr[entry][13:0] <= drq_addr[13:0];
+    end
+
+    always_ff @(posedge high_clk) begin
+      read_addr[entry][33:14] <= drq_addr[33:14];
     end
   end
 
@@ -79,11 +105,18 @@ module tce_mem_port (
     return (index == 3'(TAG_DEPTH - 1)) ? 3'd0 : index + 3'd1;
   endfunction
 
-  always_ff @(posedge clk) begin
-    if (treq_push) begin
-      tag_wb[tag_tail]   <= treq_wb;
-      tag_slot[tag_tail] <= treq_slot;
-    end
+  logic tag_clk;
+
+  tce_clock_gate #(.DRIVE(4)) u_tag_gate (
+    .clk         (clk),
+    .enable      (treq_push),
+    .test_enable (scan_en),
+    .gated_clk   (tag_clk)
+  );
+
+  always_ff @(posedge tag_clk) begin
+    tag_wb[tag_tail]   <= treq_wb;
+    tag_slot[tag_tail] <= treq_slot;
   end
 
   always_ff @(posedge clk) begin
@@ -107,6 +140,7 @@ module tce_mem_port (
   logic        head_wb;
   logic [1:0]  head_slot;
   logic [28:0] head_line;
+  logic [33:0] head_addr;
 
   assign load      = ~s_mreq_valid | s_mreq_ready;
   assign tag_pop   = load & (tag_count != 3'd0);
@@ -115,6 +149,7 @@ module tce_mem_port (
   assign head_wb   = tag_head[2] ? tag_wb[TAG_DEPTH - 1] : tag_wb[{1'b0, tag_head[1:0]}];
   assign head_slot = tag_head[2] ? tag_slot[TAG_DEPTH - 1] : tag_slot[{1'b0, tag_head[1:0]}];
   assign head_line = head_wb ? wb_line : slot_lines[29 * head_slot +: 29];
+  assign head_addr = carve_base + {5'b00000, head_line};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -124,15 +159,44 @@ module tce_mem_port (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // two gates with one enable for the 42 flops
+  logic request_take;
+  logic request_low_clk;
+  logic request_high_clk;
+
+  assign request_take = tag_pop | drq_pop;
+
+  tce_clock_gate #(.DRIVE(5)) u_request_low_gate (
+    .clk         (clk),
+    .enable      (request_take),
+    .test_enable (scan_en),
+    .gated_clk   (request_low_clk)
+  );
+
+  tce_clock_gate #(.DRIVE(5)) u_request_high_gate (
+    .clk         (clk),
+    .enable      (request_take),
+    .test_enable (scan_en),
+    .gated_clk   (request_high_clk)
+  );
+
+  always_ff @(posedge request_low_clk) begin
     if (tag_pop) begin
-      s_mreq_write <= head_wb;
-      s_mreq_id    <= head_wb ? 7'b100_0000 : {5'b10000, head_slot};
-      s_mreq_addr  <= carve_base + {5'b00000, head_line};
-    end else if (drq_pop) begin
-      s_mreq_write <= 1'b0;
-      s_mreq_id    <= {1'b0, read_id[read_head]};
-      s_mreq_addr  <= read_addr[read_head];
+      s_mreq_write      <= head_wb;
+      s_mreq_id         <= head_wb ? 7'b100_0000 : {5'b10000, head_slot};
+      s_mreq_addr[13:0] <= head_addr[13:0];
+    end else begin
+      s_mreq_write      <= 1'b0;
+      s_mreq_id         <= {1'b0, read_id[read_head]};
+      s_mreq_addr[13:0] <= read_addr[read_head][13:0];
+    end
+  end
+
+  always_ff @(posedge request_high_clk) begin
+    if (tag_pop) begin
+      s_mreq_addr[33:14] <= head_addr[33:14];
+    end else begin
+      s_mreq_addr[33:14] <= read_addr[read_head][33:14];
     end
   end
 

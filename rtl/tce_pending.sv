@@ -1,8 +1,10 @@
 module tce_pending (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        accept,
+  input  logic        accept_possible,
   input  logic [5:0]  accept_id,
   input  logic [63:0] accept_word,
 
@@ -20,6 +22,7 @@ module tce_pending (
   input  logic        pt_rd_req,
   input  logic [5:0]  pt_rd_id,
   input  logic        replay_read,
+  input  logic        replay_possible,
   input  logic [5:0]  replay_id,
   output logic [63:0] pt_rd_data
 );
@@ -28,42 +31,82 @@ module tce_pending (
   logic [63:0] set_mask;
   logic [63:0] free_mask;
 
+  logic [6:0]  count_next;
+  logic        any_change;
+
   assign set_mask  = {64{accept}} & (64'd1 << accept_id);
   assign free_mask = ({64{rd_free}} & (64'd1 << rd_free_id))
                    | ({64{wt_free}} & (64'd1 << wt_free_id))
                    | ({64{ts_free}} & (64'd1 << ts_free_id));
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      pending <= 64'd0;
-    end else begin
-      pending <= (pending & ~free_mask) | set_mask;
+  assign count_next = pending_count + 7'(accept) - 7'(rd_free) - 7'(wt_free) - 7'(ts_free);
+  assign any_change = accept | rd_free | wt_free | ts_free;
+
+  // one gate for each quarter of the ids
+  // the count changes with every set or free, so it shares the first quarter's gate, which then
+  // opens for all of them
+  for (genvar quarter = 0; quarter < 4; quarter++) begin : g_quarter
+    logic quarter_take;
+    logic quarter_clk;
+
+    if (quarter == 0) begin : g_count
+      assign quarter_take = any_change;
+    end else begin : g_ids
+      assign quarter_take = (accept & (accept_id[5:4] == 2'(quarter)))
+                          | (rd_free & (rd_free_id[5:4] == 2'(quarter)))
+                          | (wt_free & (wt_free_id[5:4] == 2'(quarter)))
+                          | (ts_free & (ts_free_id[5:4] == 2'(quarter)));
+    end
+
+    tce_clock_gate #(.DRIVE(quarter == 0 ? 5 : 4)) u_gate (
+      .clk         (clk),
+      .enable      (quarter_take | ~rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (quarter_clk)
+    );
+
+    always_ff @(posedge quarter_clk) begin
+      if (!rst_n) begin
+        pending[16 * quarter +: 16] <= 16'd0;
+      end else begin
+        pending[16 * quarter +: 16] <= (pending[16 * quarter +: 16] & ~free_mask[16 * quarter +: 16])
+                                       | set_mask[16 * quarter +: 16];
+      end
+    end
+
+    if (quarter == 0) begin : g_count_bits
+      always_ff @(posedge quarter_clk) begin
+        if (!rst_n) begin
+          pending_count <= 7'd0;
+        end else begin
+          pending_count <= count_next;
+        end
+      end
     end
   end
 
-  logic [6:0] count_next;
-
-  assign count_next = pending_count + 7'(accept) - 7'(rd_free) - 7'(wt_free) - 7'(ts_free);
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pending_count <= 7'd0;
-      idle          <= 1'b1;
+      idle <= 1'b1;
     end else begin
-      pending_count <= count_next;
-      idle          <= (count_next == 7'd0);
+      idle <= (count_next == 7'd0);
     end
   end
 
   // pending table, the tweak side has the read port first
+  // accept and replay_read come through the id check and the cycle plan, too deep for the gates,
+  // so these open on the lookup and the replay request behind them
   tce_rf_64x64 u_table (
-    .clk   (clk),
-    .re    (pt_rd_req | replay_read),
-    .raddr (pt_rd_req ? pt_rd_id : replay_id),
-    .rdata (pt_rd_data),
-    .we    (accept),
-    .waddr (accept_id),
-    .wdata (accept_word)
+    .clk                (clk),
+    .read_clock_enable  (pt_rd_req | replay_possible | ~rst_n),
+    .write_clock_enable (accept_possible | ~rst_n),
+    .test_enable        (scan_en),
+    .re                 (pt_rd_req | replay_read),
+    .raddr              (pt_rd_req ? pt_rd_id : replay_id),
+    .rdata              (pt_rd_data),
+    .we                 (accept),
+    .waddr              (accept_id),
+    .wdata              (accept_word)
   );
 
   // assertions
@@ -102,5 +145,12 @@ module tce_pending (
       pending_count == 7'($countones(pending));
   endproperty
   assert property (count_matches_bits);
+
+`ifndef SYNTHESIS
+  property reset_clears_pending;
+    @(posedge clk) !rst_n |=> (pending == 64'd0) && (pending_count == 7'd0);
+  endproperty
+  assert property (reset_clears_pending);
+`endif
 
 endmodule

@@ -68,6 +68,11 @@ module tce_regs (
   logic        held_write;
   logic [9:0]  held_addr;
   logic [31:0] held_wdata;
+  logic        held_enable;
+  logic        held_clk;
+  logic        held_wdata_clk;
+  logic        reg_rdata_enable;
+  logic        reg_rdata_clk;
 
   tce_sync u_ack_sync (
     .clk   (reg_clk),
@@ -119,18 +124,48 @@ module tce_regs (
   assign reg_ack = port_ack & reg_rst_n;
 
   // held access
-  // the registers on either side of the crossing take plain enables, not clock gates, because a
-  // gate opened in reset would let them change while the other side may still sample them
-  always_ff @(posedge reg_clk) begin
+  // The gates on either side of the crossing open in reset, so their registers keep the load condition
+  // inside. Otherwise they could change while the other side still samples them.
+  assign held_enable = port_start | ~reg_rst_n;
+
+  tce_clock_gate #(.DRIVE(4)) u_held_gate (
+    .clk         (reg_clk),
+    .enable      (held_enable),
+    .test_enable (scan_en),
+    .gated_clk   (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
     if (port_start) begin
       held_write <= reg_write;
       held_addr <= reg_addr[11:2];
+    end
+  end
+
+  tce_clock_gate #(.DRIVE(5)) u_held_wdata_gate (
+    .clk         (reg_clk),
+    .enable      (held_enable),
+    .test_enable (scan_en),
+    .gated_clk   (held_wdata_clk)
+  );
+
+  always_ff @(posedge held_wdata_clk) begin
+    if (port_start) begin
       held_wdata <= reg_wdata;
     end
   end
 
   // read data, taken once the acknowledge is synchronized
-  always_ff @(posedge reg_clk) begin
+  assign reg_rdata_enable = port_done | ~reg_rst_n;
+
+  tce_clock_gate #(.DRIVE(5)) u_reg_rdata_gate (
+    .clk         (reg_clk),
+    .enable      (reg_rdata_enable),
+    .test_enable (scan_en),
+    .gated_clk   (reg_rdata_clk)
+  );
+
+  always_ff @(posedge reg_rdata_clk) begin
     if (port_done) begin
       reg_rdata <= core_rdata;
     end
@@ -152,6 +187,9 @@ module tce_regs (
   logic        command_write;
   logic [9:0]  command_addr;
   logic [31:0] command_wdata;
+  logic        command_enable;
+  logic        command_clk;
+  logic        command_wdata_clk;
 
   tce_sync u_request_sync (
     .clk   (clk),
@@ -163,10 +201,31 @@ module tce_regs (
   // the held access is stable while the synchronized request is high
   assign latch = (core_state == CORE_IDLE) & request_sync;
 
-  always_ff @(posedge clk) begin
+  assign command_enable = latch | ~rst_n;
+
+  tce_clock_gate #(.DRIVE(4)) u_command_gate (
+    .clk         (clk),
+    .enable      (command_enable),
+    .test_enable (scan_en),
+    .gated_clk   (command_clk)
+  );
+
+  always_ff @(posedge command_clk) begin
     if (latch) begin
       command_write <= held_write;
       command_addr <= held_addr;
+    end
+  end
+
+  tce_clock_gate #(.DRIVE(5)) u_command_wdata_gate (
+    .clk         (clk),
+    .enable      (command_enable),
+    .test_enable (scan_en),
+    .gated_clk   (command_wdata_clk)
+  );
+
+  always_ff @(posedge command_wdata_clk) begin
+    if (latch) begin
       command_wdata <= held_wdata;
     end
   end
@@ -449,6 +508,7 @@ module tce_regs (
 
   // read data, held until the next command
   logic [31:0] read_value;
+  logic        core_rdata_clk;
 
   always_comb begin
     case (command_addr)
@@ -466,7 +526,14 @@ module tce_regs (
     endcase
   end
 
-  always_ff @(posedge clk) begin
+  tce_clock_gate #(.DRIVE(5)) u_core_rdata_gate (
+    .clk         (clk),
+    .enable      (execute | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (core_rdata_clk)
+  );
+
+  always_ff @(posedge core_rdata_clk) begin
     if (execute) begin
       core_rdata <= read_value;
     end

@@ -88,12 +88,41 @@ module tce_return #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ret_valid <= 1'b0;
-      arrived <= '0;
-      beats_in <= '0;
+      beats_in  <= '0;
     end else begin
       ret_valid <= data_beat;
-      arrived <= arrived_next;
-      beats_in <= arrived_next[0] & arrived_next[1];
+      beats_in  <= arrived_next[0] & arrived_next[1];
+    end
+  end
+
+  // the flags are clocked in blocks of 16 IDs, opened by a beat or a free in the block; beats_in
+  // stays on the free clock, because gating it rests on an invariant that a register-by-register
+  // equivalence with the frozen RTL cannot use
+  for (genvar block = 0; block < 4; block++) begin : g_arrival
+    logic       freed;
+    logic [1:0] taken;
+
+    assign freed = rd_free & (rd_free_id[5:4] == 2'(block));
+
+    for (genvar beat = 0; beat < 2; beat++) begin : g_beat
+      logic flags_clk;
+
+      assign taken[beat] = ret_valid & (ret_beat == 1'(beat)) & (ret_id[5:4] == 2'(block));
+
+      tce_clock_gate #(.DRIVE(4)) u_gate (
+        .clk         (clk),
+        .enable      (taken[beat] | freed | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (flags_clk)
+      );
+
+      always_ff @(posedge flags_clk) begin
+        if (!rst_n) begin
+          arrived[beat][16*block +: 16] <= '0;
+        end else begin
+          arrived[beat][16*block +: 16] <= arrived_next[beat][16*block +: 16];
+        end
+      end
     end
   end
 
@@ -200,13 +229,17 @@ module tce_return #(
     assign read = issue & (issue_beat == 1'(bank));
     assign address = write ? ret_id : target_id;
 
+    // read comes through the issue choice, too deep for the gate, so the gate opens whenever the
+    // queue holds a line and the output is not stalled, which every read needs
     tce_sram_64x256 u_sram (
-      .clk   (clk),
-      .ce    (read | write),
-      .we    (write),
-      .addr  (address),
-      .wdata (ret_data),
-      .rdata (bank_rdata[bank])
+      .clk          (clk),
+      .clock_enable (write | ((occupancy != '0) & ~output_stalled) | ~rst_n),
+      .test_enable  (scan_en),
+      .ce           (read | write),
+      .we           (write),
+      .addr         (address),
+      .wdata        (ret_data),
+      .rdata        (bank_rdata[bank])
     );
   end
 
@@ -293,5 +326,30 @@ module tce_return #(
     @(posedge clk) disable iff (!rst_n)
     ret_valid |-> !arrived[ret_beat][ret_id]
   ) else $error("beat %0d of id %0d returned twice", ret_beat, ret_id);
+
+`ifndef SYNTHESIS
+  logic [1:0] bank_read_valid;
+
+  for (genvar bank = 0; bank < 2; bank++) begin : g_bank_read
+    assign bank_read_valid[bank] = g_bank[bank].u_sram.read_valid;
+  end
+
+  // the output register takes a beat only in the cycle after its bank was read
+  load_reads_fresh: assert property (
+    @(posedge clk) disable iff (!rst_n)
+    load |-> bank_read_valid[flight_beat]
+  ) else $error("output takes bank %0d data outside the cycle after its read", flight_beat);
+
+  arrived_cleared_by_reset: assert property (@(posedge clk) !rst_n |=> arrived == '0)
+    else $error("arrival flags not cleared by the core reset");
+
+  beats_cleared_by_reset: assert property (@(posedge clk) !rst_n |=> beats_in == '0)
+    else $error("beats_in not cleared by the core reset");
+
+  beats_follow_arrivals: assert property (
+    @(posedge clk) disable iff (!rst_n)
+    beats_in == (arrived[0] & arrived[1])
+  ) else $error("beats_in differs from the arrival flags");
+`endif
 
 endmodule

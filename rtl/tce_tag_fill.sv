@@ -87,24 +87,26 @@ module tce_tag_fill (
   localparam logic [1:0] FLUSH_HELD  = 2'd3;
 
   // fill slots
-  logic [2:0]  slot_phase [4];
-  logic [28:0] slot_line [4];
-  logic [1:0]  slot_way [4];
-  logic [3:0]  slot_wb;
-  logic [1:0]  slot_beats [4];
-  logic [1:0]  slot_word [4];
+  // arrays that several gated clocks write are packed, so that no tool reads them as a memory
+  // with several write clocks
+  logic [2:0]       slot_phase [4];
+  logic [3:0][28:0] slot_line;
+  logic [3:0][1:0]  slot_way;
+  logic [3:0]       slot_wb;
+  logic [1:0]       slot_beats [4];
+  logic [1:0]       slot_word [4];
 
   for (genvar q = 0; q < 4; q++) begin : g_lines
     assign slot_lines[29 * q +: 29] = slot_line[q];
   end
 
   // waiting lists
-  logic [5:0]       list_head [LISTS];
-  logic [5:0]       list_tail [LISTS];
-  logic [LISTS-1:0] list_busy;
-  logic [LISTS-1:0] head_write;
-  logic [5:0]       next_id [64];
-  logic [63:0]      next_write;
+  logic [LISTS-1:0][5:0] list_head;
+  logic [LISTS-1:0][5:0] list_tail;
+  logic [LISTS-1:0]      list_busy;
+  logic [LISTS-1:0]      head_write;
+  logic [63:0][5:0]      next_id;
+  logic [63:0]           next_write;
 
   // miss decision
   logic [28:0] line;
@@ -206,39 +208,81 @@ module tce_tag_fill (
 
   // the tail's own next pointer is never read; it is written for every lookup to keep the hit
   // out of the enable
-  always_ff @(posedge clk) begin
-    if (s1_lookup && target_busy) begin
-      next_id[target_tail]    <= s1_id;
-      next_write[target_tail] <= (s1_type == TYPE_WRITE);
+  logic next_take;
+
+  assign next_take = s1_lookup & target_busy;
+
+  // four entries a gate
+  // the gates open on every lookup, because the list pointer that picks the entry comes 600 ps
+  // deep from the slot compare and missed the gate's enable setup by 130 ps (run r44)
+  for (genvar group = 0; group < 16; group++) begin : g_next
+    logic group_clk;
+
+    tce_clock_gate #(.DRIVE(5)) u_gate (
+      .clk         (clk),
+      .enable      (s1_lookup),
+      .test_enable (scan_en),
+      .gated_clk   (group_clk)
+    );
+
+    for (genvar entry = 0; entry < 4; entry++) begin : g_entry
+      always_ff @(posedge group_clk) begin
+        if (next_take && target_tail == 6'(4 * group + entry)) begin
+          next_id[4 * group + entry]    <= s1_id;
+          next_write[4 * group + entry] <= (s1_type == TYPE_WRITE);
+        end
+      end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      list_busy <= '0;
-    end else begin
-      if (s1_miss) begin
-        list_tail[target] <= s1_id;
-        list_busy[target] <= 1'b1;
-        if (!target_busy) begin
-          list_head[target]  <= s1_id;
-          head_write[target] <= (s1_type == TYPE_WRITE);
+  // one gate a list
+  for (genvar list = 0; list < LISTS; list++) begin : g_list
+    logic append;
+    logic pop;
+    logic burst;
+    logic list_clk;
+
+    assign append = s1_miss & (target == 3'(list));
+    assign pop    = replay_grant & (replay_list == 3'(list));
+    assign burst  = burst_start & ((3'(list) == BURST) | (3'(list) == RETRY));
+
+    tce_clock_gate #(.DRIVE(4)) u_gate (
+      .clk         (clk),
+      .enable      (append | pop | burst | ~rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (list_clk)
+    );
+
+    always_ff @(posedge list_clk) begin
+      if (!rst_n) begin
+        list_busy[list] <= 1'b0;
+      end else begin
+        if (append) begin
+          list_tail[list] <= s1_id;
+          list_busy[list] <= 1'b1;
+          if (!target_busy) begin
+            list_head[list]  <= s1_id;
+            head_write[list] <= (s1_type == TYPE_WRITE);
+          end
         end
-      end
-      if (replay_grant) begin
-        if (pop_last) begin
-          list_busy[replay_list] <= 1'b0;
-        end else begin
-          list_head[replay_list]  <= pop_next;
-          head_write[replay_list] <= pop_next_write;
+        if (pop) begin
+          if (pop_last) begin
+            list_busy[list] <= 1'b0;
+          end else begin
+            list_head[list]  <= pop_next;
+            head_write[list] <= pop_next_write;
+          end
         end
-      end
-      if (burst_start) begin
-        list_head[BURST]  <= list_head[RETRY];
-        list_tail[BURST]  <= list_tail[RETRY];
-        head_write[BURST] <= head_write[RETRY];
-        list_busy[BURST]  <= 1'b1;
-        list_busy[RETRY]  <= 1'b0;
+        if (burst) begin
+          if (3'(list) == BURST) begin
+            list_head[list]  <= list_head[RETRY];
+            list_tail[list]  <= list_tail[RETRY];
+            head_write[list] <= head_write[RETRY];
+            list_busy[list]  <= 1'b1;
+          end else begin
+            list_busy[list] <= 1'b0;
+          end
+        end
       end
     end
   end
@@ -263,10 +307,17 @@ module tce_tag_fill (
   assign head       = order_slot[order_head];
   assign head_valid = |queued;
 
-  always_ff @(posedge clk) begin
-    if (evict) begin
-      order_slot[order_tail] <= free_slot;
-    end
+  logic order_clk;
+
+  tce_clock_gate #(.DRIVE(4)) u_order_gate (
+    .clk         (clk),
+    .enable      (evict),
+    .test_enable (scan_en),
+    .gated_clk   (order_clk)
+  );
+
+  always_ff @(posedge order_clk) begin
+    order_slot[order_tail] <= free_slot;
   end
 
   // write-back buffer and victim read-out
@@ -385,10 +436,17 @@ module tce_tag_fill (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (s1_readout && s1_addr[10:9] == 2'd0) begin
-      wb_line <= {readout_tag, s1_addr[16:11]};
-    end
+  logic wb_line_clk;
+
+  tce_clock_gate #(.DRIVE(5)) u_wb_line_gate (
+    .clk         (clk),
+    .enable      (s1_readout & (s1_addr[10:9] == 2'd0)),
+    .test_enable (scan_en),
+    .gated_clk   (wb_line_clk)
+  );
+
+  always_ff @(posedge wb_line_clk) begin
+    wb_line <= {readout_tag, s1_addr[16:11]};
   end
 
   // the upper half moves down after the first beat and s_mwd_data comes straight from flops
@@ -471,6 +529,43 @@ module tce_tag_fill (
   assign fill_word = slot_word[fill_slot];
 
   // slot phases
+  logic [2:0] phase_next [4];
+
+  always_comb begin
+    for (int q = 0; q < 4; q++) begin
+      phase_next[q] = slot_phase[q];
+      case (slot_phase[q])
+        SLOT_FREE: begin
+          if (evict && free_slot == 2'(q)) begin
+            phase_next[q] = SLOT_QUEUED;
+          end
+        end
+        SLOT_QUEUED: begin
+          if (fetch_push && head == 2'(q)) begin
+            phase_next[q] = SLOT_FETCH;
+          end
+        end
+        SLOT_FETCH: begin
+          if (slot_beats[q] == 2'b11) begin
+            phase_next[q] = SLOT_FILL;
+          end
+        end
+        SLOT_FILL: begin
+          if (fill_grant && fill_slot == 2'(q) && slot_word[q] == 2'd3) begin
+            phase_next[q] = SLOT_REPLAY;
+          end
+        end
+        default: begin
+          if (slot_release[q]) begin
+            phase_next[q] = SLOT_FREE;
+          end
+        end
+      endcase
+    end
+  end
+
+  // the phases stay on the free clock, because their next state comes from the miss decision and
+  // missed the gate's enable setup by 63 ps (run r48)
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int q = 0; q < 4; q++) begin
@@ -478,50 +573,59 @@ module tce_tag_fill (
       end
     end else begin
       for (int q = 0; q < 4; q++) begin
-        case (slot_phase[q])
-          SLOT_FREE: begin
-            if (evict && free_slot == 2'(q)) begin
-              slot_phase[q] <= SLOT_QUEUED;
-            end
-          end
-          SLOT_QUEUED: begin
-            if (fetch_push && head == 2'(q)) begin
-              slot_phase[q] <= SLOT_FETCH;
-            end
-          end
-          SLOT_FETCH: begin
-            if (slot_beats[q] == 2'b11) begin
-              slot_phase[q] <= SLOT_FILL;
-            end
-          end
-          SLOT_FILL: begin
-            if (fill_grant && fill_slot == 2'(q) && slot_word[q] == 2'd3) begin
-              slot_phase[q] <= SLOT_REPLAY;
-            end
-          end
-          default: begin
-            if (slot_release[q]) begin
-              slot_phase[q] <= SLOT_FREE;
-            end
-          end
-        endcase
+        slot_phase[q] <= phase_next[q];
       end
     end
   end
 
-  always_ff @(posedge clk) begin
+  // slot contents, a gate for each slot's line and one for the counts of all slots
+  logic [3:0] slot_alloc;
+  logic [3:0] beat_arrive;
+  logic [3:0] word_grant;
+  logic       count_clk;
+
+  for (genvar q = 0; q < 4; q++) begin : g_slot
+    logic line_clk;
+
+    assign slot_alloc[q]  = evict & (free_slot == 2'(q));
+    assign beat_arrive[q] = s_mrd_valid & s_mrd_tag_line & (s_mrd_slot == 2'(q)) & (slot_phase[q] == SLOT_FETCH);
+    assign word_grant[q]  = fill_grant & (fill_slot == 2'(q));
+
+    // the gate opens on every lookup while the slot is the free one, because the eviction itself
+    // comes from the miss decision and missed the gate's enable setup by 76 ps (run r48)
+    tce_clock_gate #(.DRIVE(5)) u_gate (
+      .clk         (clk),
+      .enable      (s1_lookup & (free_slot == 2'(q))),
+      .test_enable (scan_en),
+      .gated_clk   (line_clk)
+    );
+
+    always_ff @(posedge line_clk) begin
+      if (slot_alloc[q]) begin
+        slot_line[q] <= line;
+        slot_way[q]  <= victim_way;
+        slot_wb[q]   <= victim_dirty;
+      end
+    end
+  end
+
+  tce_clock_gate #(.DRIVE(4)) u_count_gate (
+    .clk         (clk),
+    .enable      (|{slot_alloc, beat_arrive, word_grant}),
+    .test_enable (scan_en),
+    .gated_clk   (count_clk)
+  );
+
+  always_ff @(posedge count_clk) begin
     for (int q = 0; q < 4; q++) begin
-      if (evict && free_slot == 2'(q)) begin
-        slot_line[q]  <= line;
-        slot_way[q]   <= victim_way;
-        slot_wb[q]    <= victim_dirty;
+      if (slot_alloc[q]) begin
         slot_beats[q] <= 2'b00;
         slot_word[q]  <= 2'd0;
       end else begin
-        if (s_mrd_valid && s_mrd_tag_line && s_mrd_slot == 2'(q) && slot_phase[q] == SLOT_FETCH) begin
+        if (beat_arrive[q]) begin
           slot_beats[q][s_mrd_beat] <= 1'b1;
         end
-        if (fill_grant && fill_slot == 2'(q)) begin
+        if (word_grant[q]) begin
           slot_word[q] <= slot_word[q] + 2'd1;
         end
       end
@@ -529,12 +633,32 @@ module tce_tag_fill (
   end
 
   // flush for a base change
+  logic flush_start;
+  logic flush_step;
+  logic flush_line_clk;
+
   assign flush_needs = line_valid[flush_line] & line_dirty[flush_line];
+  assign flush_start = (flush_state == FLUSH_IDLE) & flush_req;
+  assign flush_step  = (flush_state == FLUSH_WALK) & (~flush_needs | ~wb_busy);
+
+  tce_clock_gate #(.DRIVE(4)) u_flush_line_gate (
+    .clk         (clk),
+    .enable      (flush_start | flush_step | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (flush_line_clk)
+  );
+
+  always_ff @(posedge flush_line_clk) begin
+    if (!rst_n || flush_start) begin
+      flush_line <= 8'd0;
+    end else begin
+      flush_line <= flush_line + 8'd1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       flush_state <= FLUSH_IDLE;
-      flush_line  <= 8'd0;
       flush_done  <= 1'b0;
     end else begin
       flush_done <= flush_invalidate;
@@ -542,12 +666,10 @@ module tce_tag_fill (
         FLUSH_IDLE: begin
           if (flush_req) begin
             flush_state <= FLUSH_WALK;
-            flush_line  <= 8'd0;
           end
         end
         FLUSH_WALK: begin
           if (!flush_needs || !wb_busy) begin
-            flush_line <= flush_line + 8'd1;
             if (flush_line == 8'd255) begin
               flush_state <= FLUSH_DRAIN;
             end
@@ -627,5 +749,22 @@ module tce_tag_fill (
       (s_mrd_valid & s_mrd_tag_line) |-> (slot_phase[s_mrd_slot] == SLOT_FETCH);
   endproperty
   assert property (beats_only_when_fetching);
+
+`ifndef SYNTHESIS
+  property reset_frees_slots;
+    @(posedge clk) !rst_n |=> (slot_free == 4'hf);
+  endproperty
+  assert property (reset_frees_slots);
+
+  property reset_empties_lists;
+    @(posedge clk) !rst_n |=> (list_busy == '0);
+  endproperty
+  assert property (reset_empties_lists);
+
+  property reset_clears_flush_line;
+    @(posedge clk) !rst_n |=> (flush_line == 8'd0);
+  endproperty
+  assert property (reset_clears_flush_line);
+`endif
 
 endmodule

@@ -1,6 +1,7 @@
 module tce_tag_lookup (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic         s0_lookup,
   input  logic         s0_drop,
@@ -100,23 +101,27 @@ module tce_tag_lookup (
 
   for (genvar m = 0; m < 8; m++) begin : g_data
     tce_sram_256x64 u_data (
-      .clk   (clk),
-      .ce    (s0_data_ce[m] | s2_store_mask[m]),
-      .we    (s0_data_we[m] | s2_store_mask[m]),
-      .addr  (s0_addr[16:9]),
-      .wdata (s0_fill ? fill_data[64 * (m % 2) +: 64] : store_word),
-      .rdata (data_rdata[m])
+      .clk          (clk),
+      .clock_enable (s0_data_ce[m] | s2_store_mask[m] | ~rst_n),
+      .test_enable  (scan_en),
+      .ce           (s0_data_ce[m] | s2_store_mask[m]),
+      .we           (s0_data_we[m] | s2_store_mask[m]),
+      .addr         (s0_addr[16:9]),
+      .wdata        (s0_fill ? fill_data[64 * (m % 2) +: 64] : store_word),
+      .rdata        (data_rdata[m])
     );
   end
 
   for (genvar w = 0; w < 4; w++) begin : g_tag
     tce_sram_64x28 u_tag (
-      .clk   (clk),
-      .ce    (s0_tag_ce[w]),
-      .we    (s0_tag_we[w]),
-      .addr  (s0_addr[16:11]),
-      .wdata ({5'b00000, fill_tag}),
-      .rdata (tag_rdata[w])
+      .clk          (clk),
+      .clock_enable (s0_tag_ce[w] | ~rst_n),
+      .test_enable  (scan_en),
+      .ce           (s0_tag_ce[w]),
+      .we           (s0_tag_we[w]),
+      .addr         (s0_addr[16:11]),
+      .wdata        ({5'b00000, fill_tag}),
+      .rdata        (tag_rdata[w])
     );
   end
 
@@ -245,12 +250,28 @@ module tce_tag_lookup (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      s2_done       <= 1'b0;
-      s2_store      <= 1'b0;
-      s2_store_mask <= 8'h00;
+      s2_done  <= 1'b0;
+      s2_store <= 1'b0;
     end else begin
       s2_done  <= done;
       s2_store <= store_next;
+    end
+  end
+
+  // the store mask clears in the cycle after a store, so the gate stays open while a bit is set
+  logic store_mask_clk;
+
+  tce_clock_gate #(.DRIVE(4)) u_store_mask_gate (
+    .clk         (clk),
+    .enable      (store_next | (|s2_store_mask) | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (store_mask_clk)
+  );
+
+  always_ff @(posedge store_mask_clk) begin
+    if (!rst_n) begin
+      s2_store_mask <= 8'h00;
+    end else begin
       for (int m = 0; m < 8; m++) begin
         s2_store_mask[m] <= store_next & hit[m / 2] & (s1_addr[8] == 1'(m % 2));
       end
@@ -271,10 +292,29 @@ module tce_tag_lookup (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (s1_lookup && s1_type == TYPE_STORE) begin
-      for (int w = 0; w < 4; w++) begin
-        s2_words[w] <= word[w];
+  // words of a tag store, a gate for each half word
+  logic store_lookup;
+
+  assign store_lookup = s1_lookup & (s1_type == TYPE_STORE);
+
+  for (genvar w = 0; w < 4; w++) begin : g_words
+    for (genvar h = 0; h < 2; h++) begin : g_half
+      logic half_clk;
+
+      tce_clock_gate #(.DRIVE(5)) u_gate (
+        .clk         (clk),
+        .enable      (store_lookup | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (half_clk)
+      );
+
+      // the gate also opens in reset, where the words have no reset and must hold
+      // the concatenation makes the words read as flops and not as a memory with a write clock
+      // per gate
+      always_ff @(posedge half_clk) begin
+        if (store_lookup) begin
+          {s2_words[w][32 * h +: 32]} <= word[w][32 * h +: 32];
+        end
       end
     end
   end
@@ -332,36 +372,63 @@ module tce_tag_lookup (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n || flush_invalidate) begin
-      valid <= 256'd0;
-      dirty <= 256'd0;
-    end else begin
-      if (fill_last) begin
-        valid[{s0_addr[16:11], s0_way}] <= 1'b1;
-        dirty[{s0_addr[16:11], s0_way}] <= 1'b0;
+  // one gate for each set's row: valid, dirty and pseudo-lru bits
+  logic [3:0] fill_bits;
+  logic [3:0] victim_bits;
+  logic [3:0] store_bits;
+
+  assign fill_bits   = 4'b0001 << s0_way;
+  assign victim_bits = 4'b0001 << s2_victim;
+  assign store_bits  = 4'b0001 << s2_way;
+
+  for (genvar s = 0; s < 64; s++) begin : g_row
+    logic       row_fill;
+    logic       row_ahead;
+    logic [3:0] row_filled;
+    logic [3:0] row_evicted;
+    logic [3:0] row_stored;
+    logic [2:0] row_plru;
+    logic       row_clk;
+
+    assign row_fill    = fill_last & (s0_addr[16:11] == 6'(s));
+    assign row_ahead   = (s2_addr[16:11] == 6'(s));
+    assign row_filled  = {4{row_fill}} & fill_bits;
+    assign row_evicted = {4{s2_evict & row_ahead}} & victim_bits;
+    assign row_stored  = {4{s2_store & row_ahead}} & store_bits;
+
+    always_comb begin
+      row_plru = plru[s];
+      if (row_fill) begin
+        row_plru = touch(plru[s], s0_way);
       end
-      if (s2_evict) begin
-        valid[{s2_addr[16:11], s2_victim}] <= 1'b0;
-        dirty[{s2_addr[16:11], s2_victim}] <= 1'b0;
-      end
-      if (s2_store) begin
-        dirty[{s2_addr[16:11], s2_way}] <= 1'b1;
+      if (s2_touch && row_ahead) begin
+        row_plru = touch(s2_plru, s2_way);
       end
     end
-  end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      for (int s = 0; s < 64; s++) begin
-        plru[s] <= 3'b000;
-      end
-    end else begin
-      if (fill_last) begin
-        plru[s0_addr[16:11]] <= touch(plru[s0_addr[16:11]], s0_way);
-      end
-      if (s2_touch) begin
-        plru[s2_addr[16:11]] <= touch(s2_plru, s2_way);
+    tce_clock_gate #(.DRIVE(4)) u_gate (
+      .clk         (clk),
+      .enable      (row_fill | ((s2_evict | s2_store | s2_touch) & row_ahead) | flush_invalidate
+                    | ~rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (row_clk)
+    );
+
+    // the row is written as one word, so that the arrays read as flops and not as a memory with a
+    // write clock per set
+    // an eviction or a tag store takes precedence over a fill of the same cycle, and a flush leaves
+    // the pseudo-lru bits
+    always_ff @(posedge row_clk) begin
+      if (!rst_n) begin
+        {valid[4 * s +: 4], dirty[4 * s +: 4], plru[s]} <= 11'd0;
+      end else if (flush_invalidate) begin
+        {valid[4 * s +: 4], dirty[4 * s +: 4], plru[s]} <= {8'd0, row_plru};
+      end else begin
+        {valid[4 * s +: 4], dirty[4 * s +: 4], plru[s]} <= {
+          (valid[4 * s +: 4] | row_filled) & ~row_evicted,
+          (dirty[4 * s +: 4] & ~row_filled & ~row_evicted) | row_stored,
+          row_plru
+        };
       end
     end
   end
@@ -397,5 +464,60 @@ module tce_tag_lookup (
       (s2_store_mask == 8'h00) || (s0_data_ce == 8'h00 && s0_tag_ce == 4'h0);
   endproperty
   assert property (one_macro_operation);
+
+`ifndef SYNTHESIS
+  // macro reads behind the tag stage
+  logic [7:0] data_read_valid;
+  logic [3:0] tag_read_valid;
+  logic [7:0] lookup_half;
+  logic [7:0] readout_pair;
+
+  for (genvar m = 0; m < 8; m++) begin : g_data_read
+    assign data_read_valid[m] = g_data[m].u_data.read_valid;
+  end
+
+  for (genvar w = 0; w < 4; w++) begin : g_tag_read
+    assign tag_read_valid[w] = g_tag[w].u_tag.read_valid;
+  end
+
+  assign lookup_half  = s1_addr[8] ? 8'b1010_1010 : 8'b0101_0101;
+  assign readout_pair = 8'b0000_0011 << {s1_way, 1'b0};
+
+  // read data is used only in the cycle after its read: a lookup compares all four tags and takes
+  // the words of its half, and a read-out hands its pair of words, and at word 0 its tag, onwards
+  property lookup_reads_fresh;
+    @(posedge clk) disable iff (!rst_n)
+      s1_lookup |-> (&tag_read_valid) && ((data_read_valid & lookup_half) == lookup_half);
+  endproperty
+  assert property (lookup_reads_fresh) else $error("lookup uses macro data outside the cycle after its read");
+
+  property readout_reads_fresh;
+    @(posedge clk) disable iff (!rst_n)
+      s1_readout |-> ((data_read_valid & readout_pair) == readout_pair)
+                     && (s1_addr[10:9] != 2'd0 || tag_read_valid[s1_way]);
+  endproperty
+  assert property (readout_reads_fresh) else $error("read-out uses macro data outside the cycle after its read");
+
+  logic [191:0] plru_bits;
+
+  for (genvar s = 0; s < 64; s++) begin : g_plru_bits
+    assign plru_bits[3 * s +: 3] = plru[s];
+  end
+
+  property rows_cleared;
+    @(posedge clk) (!rst_n || flush_invalidate) |=> (valid == 256'd0 && dirty == 256'd0);
+  endproperty
+  assert property (rows_cleared);
+
+  property plru_cleared_in_reset;
+    @(posedge clk) !rst_n |=> (plru_bits == 192'd0);
+  endproperty
+  assert property (plru_cleared_in_reset);
+
+  property store_mask_cleared_in_reset;
+    @(posedge clk) !rst_n |=> (s2_store_mask == 8'h00);
+  endproperty
+  assert property (store_mask_cleared_in_reset);
+`endif
 
 endmodule

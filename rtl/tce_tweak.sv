@@ -67,20 +67,41 @@ module tce_tweak
   } write_entry_t;
 
   // write queue
-  write_entry_t queue [QUEUE_DEPTH];
+  // packed, so that no tool reads the entries that several gated clocks write as a memory
+  write_entry_t [QUEUE_DEPTH-1:0] queue;
   logic [2:0]   queue_head;
   logic [2:0]   queue_tail;
   logic [3:0]   queue_count;
   logic         queue_filled;
   write_entry_t queue_first;
+  write_entry_t pushed;
   logic         take_write;
 
   assign queue_first = queue[queue_head];
+  assign pushed = '{id: wq_id, line_addr: wq_line_addr, tags: wq_tags, realm: wq_realm, verdict: wq_verdict};
 
-  always_ff @(posedge clk) begin
-    if (wq_push) begin
-      queue[queue_tail] <= '{id: wq_id, line_addr: wq_line_addr, tags: wq_tags, realm: wq_realm,
-                             verdict: wq_verdict};
+  // Every gate also opens in reset, so registers without a reset keep their load condition inside the
+  // gate, and a reset leaves them unchanged.
+  for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : g_queue
+    logic load;
+
+    assign load = wq_push & (queue_tail == 3'(entry));
+
+    for (genvar word = 0; word < 2; word++) begin : g_word
+      logic word_clk;
+
+      tce_clock_gate #(.DRIVE(5)) u_gate (
+        .clk         (clk),
+        .enable      (load | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (word_clk)
+      );
+
+      always_ff @(posedge word_clk) begin
+        if (load) begin
+          queue[entry][32*word +: 32] <= pushed[32*word +: 32];
+        end
+      end
     end
   end
 
@@ -250,6 +271,10 @@ module tce_tweak
   logic [33:0]  line_addr;
   logic [5:0]   line_realm;
   logic [127:0] stored_key;
+  logic         fetch_enable;
+  logic         fetch_line_clk;
+  logic         fetch_low_clk;
+  logic         fetch_high_clk;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -259,13 +284,48 @@ module tce_tweak
     end
   end
 
-  always_ff @(posedge clk) begin
+  assign fetch_enable = admit_valid | ~rst_n;
+
+  tce_clock_gate #(.DRIVE(5)) u_fetch_line_gate (
+    .clk         (clk),
+    .enable      (fetch_enable),
+    .test_enable (scan_en),
+    .gated_clk   (fetch_line_clk)
+  );
+
+  always_ff @(posedge fetch_line_clk) begin
     if (admit_valid) begin
       fetch_read <= admit_read;
       fetch_id <= admit_read ? pt_rd_id : admit_write.id;
       fetch_tags <= admit_read ? res_rd_tags : admit_write.tags;
       fetch_verdict <= admit_read ? res_rd_verdict : admit_write.verdict;
-      fetch_write_addr <= admit_write.line_addr;
+    end
+  end
+
+  // write address
+  tce_clock_gate #(.DRIVE(5)) u_fetch_low_gate (
+    .clk         (clk),
+    .enable      (fetch_enable),
+    .test_enable (scan_en),
+    .gated_clk   (fetch_low_clk)
+  );
+
+  always_ff @(posedge fetch_low_clk) begin
+    if (admit_valid) begin
+      fetch_write_addr[16:0] <= admit_write.line_addr[16:0];
+    end
+  end
+
+  tce_clock_gate #(.DRIVE(5)) u_fetch_high_gate (
+    .clk         (clk),
+    .enable      (fetch_enable),
+    .test_enable (scan_en),
+    .gated_clk   (fetch_high_clk)
+  );
+
+  always_ff @(posedge fetch_high_clk) begin
+    if (admit_valid) begin
+      fetch_write_addr[33:17] <= admit_write.line_addr[33:17];
       fetch_write_realm <= admit_write.realm;
     end
   end
@@ -274,23 +334,29 @@ module tce_tweak
   assign line_realm = fetch_read ? pt_rd_data[55:50] : fetch_write_realm;
 
   tce_rf_64x64 u_key_low (
-    .clk   (clk),
-    .re    (fetch_valid),
-    .raddr (line_realm),
-    .rdata (stored_key[63:0]),
-    .we    (key_we),
-    .waddr (key_wr_realm),
-    .wdata (key_wr_data[63:0])
+    .clk                (clk),
+    .read_clock_enable  (fetch_valid | ~rst_n),
+    .write_clock_enable (key_we | ~rst_n),
+    .test_enable        (scan_en),
+    .re                 (fetch_valid),
+    .raddr              (line_realm),
+    .rdata              (stored_key[63:0]),
+    .we                 (key_we),
+    .waddr              (key_wr_realm),
+    .wdata              (key_wr_data[63:0])
   );
 
   tce_rf_64x64 u_key_high (
-    .clk   (clk),
-    .re    (fetch_valid),
-    .raddr (line_realm),
-    .rdata (stored_key[127:64]),
-    .we    (key_we),
-    .waddr (key_wr_realm),
-    .wdata (key_wr_data[127:64])
+    .clk                (clk),
+    .read_clock_enable  (fetch_valid | ~rst_n),
+    .write_clock_enable (key_we | ~rst_n),
+    .test_enable        (scan_en),
+    .re                 (fetch_valid),
+    .raddr              (line_realm),
+    .rdata              (stored_key[127:64]),
+    .we                 (key_we),
+    .waddr              (key_wr_realm),
+    .wdata              (key_wr_data[127:64])
   );
 
   // plaintext formed while the key macros read
@@ -299,6 +365,9 @@ module tce_tweak
   logic [5:0]  plain_id;
   logic [1:0]  plain_verdict;
   logic [55:0] plain_text;
+  logic [55:0] plain_next;
+  logic        plain_enable;
+  logic        plain_clk;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -308,12 +377,38 @@ module tce_tweak
     end
   end
 
-  always_ff @(posedge clk) begin
+  assign plain_enable = fetch_valid | ~rst_n;
+  assign plain_next = {line_realm, fetch_tags, line_addr};
+
+  tce_clock_gate #(.DRIVE(4)) u_plain_gate (
+    .clk         (clk),
+    .enable      (plain_enable),
+    .test_enable (scan_en),
+    .gated_clk   (plain_clk)
+  );
+
+  always_ff @(posedge plain_clk) begin
     if (fetch_valid) begin
       plain_read <= fetch_read;
       plain_id <= fetch_id;
       plain_verdict <= fetch_verdict;
-      plain_text <= {line_realm, fetch_tags, line_addr};
+    end
+  end
+
+  for (genvar half = 0; half < 2; half++) begin : g_plain_text
+    logic half_clk;
+
+    tce_clock_gate #(.DRIVE(5)) u_gate (
+      .clk         (clk),
+      .enable      (plain_enable),
+      .test_enable (scan_en),
+      .gated_clk   (half_clk)
+    );
+
+    always_ff @(posedge half_clk) begin
+      if (fetch_valid) begin
+        plain_text[28*half +: 28] <= plain_next[28*half +: 28];
+      end
     end
   end
 
@@ -324,6 +419,8 @@ module tce_tweak
   logic [1:0]   key_verdict;
   logic [55:0]  key_plain;
   logic [127:0] key_value;
+  logic         key_enable;
+  logic         key_clk;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -333,13 +430,54 @@ module tce_tweak
     end
   end
 
-  always_ff @(posedge clk) begin
+  assign key_enable = plain_valid | ~rst_n;
+
+  tce_clock_gate #(.DRIVE(4)) u_key_gate (
+    .clk         (clk),
+    .enable      (key_enable),
+    .test_enable (scan_en),
+    .gated_clk   (key_clk)
+  );
+
+  always_ff @(posedge key_clk) begin
     if (plain_valid) begin
       key_read <= plain_read;
       key_id <= plain_id;
       key_verdict <= plain_verdict;
-      key_plain <= plain_text;
-      key_value <= stored_key;
+    end
+  end
+
+  for (genvar half = 0; half < 2; half++) begin : g_key_plain
+    logic half_clk;
+
+    tce_clock_gate #(.DRIVE(5)) u_gate (
+      .clk         (clk),
+      .enable      (key_enable),
+      .test_enable (scan_en),
+      .gated_clk   (half_clk)
+    );
+
+    always_ff @(posedge half_clk) begin
+      if (plain_valid) begin
+        key_plain[28*half +: 28] <= plain_text[28*half +: 28];
+      end
+    end
+  end
+
+  for (genvar word = 0; word < 4; word++) begin : g_key_value
+    logic word_clk;
+
+    tce_clock_gate #(.DRIVE(5)) u_gate (
+      .clk         (clk),
+      .enable      (key_enable),
+      .test_enable (scan_en),
+      .gated_clk   (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      if (plain_valid) begin
+        key_value[32*word +: 32] <= stored_key[32*word +: 32];
+      end
     end
   end
 
@@ -391,6 +529,8 @@ module tce_tweak
   logic [5:0]   result_id;
   logic [1:0]   result_verdict;
   logic [127:0] result_tweak;
+  logic         result_enable;
+  logic         result_clk;
 
   assign done_valid = unit_valid[ROUND_UNITS];
   assign done_read = unit_read[ROUND_UNITS];
@@ -400,21 +540,45 @@ module tce_tweak
     if (!rst_n) begin
       write_out <= 1'b0;
       read_out <= 1'b0;
-      result_id <= '0;
-      result_verdict <= '0;
     end else begin
       write_out <= done_valid & ~done_read;
       read_out <= done_valid & done_read;
-      if (done_valid) begin
-        result_id <= unit_id[ROUND_UNITS];
-        result_verdict <= unit_verdict[ROUND_UNITS];
-      end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (done_valid) begin
-      result_tweak <= done_tweak;
+  assign result_enable = done_valid | ~rst_n;
+
+  tce_clock_gate #(.DRIVE(4)) u_result_gate (
+    .clk         (clk),
+    .enable      (result_enable),
+    .test_enable (scan_en),
+    .gated_clk   (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
+    if (!rst_n) begin
+      result_id <= '0;
+      result_verdict <= '0;
+    end else begin
+      result_id <= unit_id[ROUND_UNITS];
+      result_verdict <= unit_verdict[ROUND_UNITS];
+    end
+  end
+
+  for (genvar word = 0; word < 4; word++) begin : g_result_tweak
+    logic word_clk;
+
+    tce_clock_gate #(.DRIVE(5)) u_gate (
+      .clk         (clk),
+      .enable      (result_enable),
+      .test_enable (scan_en),
+      .gated_clk   (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      if (done_valid) begin
+        result_tweak[32*word +: 32] <= done_tweak[32*word +: 32];
+      end
     end
   end
 
@@ -442,5 +606,19 @@ module tce_tweak
   assert property (@(posedge clk) disable iff (!rst_n)
                    key_we & fetch_valid |-> key_wr_realm != line_realm)
     else $error("key written at the realm that admission reads");
+
+`ifndef SYNTHESIS
+  // read data is used only in the cycle after its read: the pending-table word of a read line at
+  // the fetch stage, and the key words at the plaintext stage
+  assert property (@(posedge clk) disable iff (!rst_n) fetch_valid & fetch_read |-> $past(pt_rd_req))
+    else $error("fetch uses the pending-table word outside the cycle after its read");
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   plain_valid |-> u_key_low.read_valid & u_key_high.read_valid)
+    else $error("key register takes key data outside the cycle after its read");
+
+  result_cleared_by_reset: assert property (@(posedge clk) !rst_n |=> result_id == '0 && result_verdict == '0)
+    else $error("result id and verdict not cleared by the core reset");
+`endif
 
 endmodule

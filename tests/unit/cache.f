@@ -14,3 +14,5 @@ sim/macros/fakeram_256x64.v
 sim/macros/fakeram7_64x28.v
 sim/macros/fakeregfile_64x64.v
 sim/cells/ICGx2_ASAP7_75t_L.v
+sim/cells/ICGx4_ASAP7_75t_L.v
+sim/cells/ICGx5_ASAP7_75t_L.v

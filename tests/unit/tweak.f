@@ -6,3 +6,5 @@ rtl/tce_rf_64x64.sv
 rtl/tce_clock_gate.sv
 sim/macros/fakeregfile_64x64.v
 sim/cells/ICGx2_ASAP7_75t_L.v
+sim/cells/ICGx4_ASAP7_75t_L.v
+sim/cells/ICGx5_ASAP7_75t_L.v

@@ -1,4 +1,4 @@
-module ICGx3_ASAP7_75t_L (
+module ICGx5_ASAP7_75t_L (
   input  wire CLK,
   input  wire ENA,
   input  wire SE,
