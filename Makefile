@@ -56,7 +56,7 @@ FLOORPLAN_KEY := $(call hash_of,flow/config.mk flow/floorplan.tcl flow/scan_cell
 PLACE_KEY     := $(call hash_of,flow/scan_stitch.tcl flow/spare_cells.tcl flow/pins.tcl flow/place_repair.tcl \
                    flow/place_report.tcl,$(FLOORPLAN_KEY))
 LAYOUT_COMMON := flow/modes.tcl flow/stage_report.tcl $(SDC_FUNC) constraints/tce_shift.sdc
-CTS_KEY       := $(call hash_of,flow/cts.tcl flow/post_cts.tcl flow/scan_order.tcl flow/clock_balance.tcl $(LAYOUT_COMMON),$(PLACE_KEY))
+CTS_KEY       := $(call hash_of,flow/cts.tcl flow/post_cts.tcl flow/gate_balance.tcl flow/scan_order.tcl flow/clock_balance.tcl $(LAYOUT_COMMON),$(PLACE_KEY))
 ROUTE_KEY     := $(call hash_of,flow/global_route.tcl flow/post_global_route.tcl $(LAYOUT_COMMON),$(CTS_KEY))
 ECO_KEY       := $(call hash_of,flow/eco.tcl $(LAYOUT_COMMON),$(ROUTE_KEY))
 FINAL_KEY     := $(call hash_of,flow/final.tcl flow/final_timing.tcl $(LAYOUT_COMMON),$(ECO_KEY))

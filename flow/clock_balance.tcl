@@ -10,9 +10,6 @@ set leaves {}
 set total 0.0
 set count 0
 foreach net [$block getNets] {
-  if { [$net getSigType] ne "CLOCK" } {
-    continue
-  }
   set sum 0.0
   set sinks 0
   foreach iterm [$net getITerms] {
@@ -24,7 +21,8 @@ foreach net [$block getNets] {
       continue
     }
     set arrival [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
-    if { $arrival eq "" } {
+    # unclocked flops (the spares) have no arrival
+    if { ![string is double -strict $arrival] || $arrival < -1e6 || $arrival > 1e6 } {
       continue
     }
     set sum [expr { $sum + $arrival }]
@@ -52,15 +50,17 @@ foreach leaf $leaves {
       set driver [$iterm getInst]
     }
   }
-  if { $driver eq "" || ![string match BUF* [[$driver getMaster] getName]] } {
+  # a gate is delayed at its clock input, which carries its registers alone
+  if { $driver eq "" || ![regexp {^(BUF|ICG)} [[$driver getMaster] getName]] } {
     continue
   }
+  set input [expr { [string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A" }]
   incr delayed
   set name clk_delay_$delayed
   insert_buffer -buffer_cell [lindex $::env(TCE_CLOCK_BUFFERS) end] \
-    -load_pins [get_pins [$driver getName]/A] -buffer_name $name -net_name ${name}_net
+    -load_pins [get_pins [$driver getName]/$input] -buffer_name $name -net_name ${name}_net
   # the command may append a number to the names it is given, so the new net is found at the pin
-  [[$driver findITerm A] getNet] setSigType CLOCK
+  [[$driver findITerm $input] getNet] setSigType CLOCK
   puts [format "clock_balance: %s (%d registers) %.1f ps ahead of the mean, delayed by %s" \
     [$net getName] $sinks [expr { $mean - $arrival }] $name]
 }

@@ -89,6 +89,14 @@ export TCE_CLOCK_MAX_SKEW      = 40
 # a delay buffer after the tree is built
 export TCE_CLOCK_EARLY_LEAF    = 15
 export TCE_CLOCK_MAX_SLEW      = 45
+# an SRAM clock gate joins the tree this many levels above the leaf buffer nearest to it, since the
+# gate and the pin buffer behind it take about one stage more than a leaf buffer
+export TCE_MACRO_GATE_LEVEL    = 2
+# a gate's clock point is picked among the tree nets driven from within this distance (um)
+export TCE_GATE_REACH          = 40
+export TCE_GATE_NET_LOADS      = 2
+# the SRAM clock pins are aimed this far (ps) ahead of the mean register arrival
+export TCE_MACRO_EARLY         = 25
 export PRE_CTS_TCL             = $(PROJECT_DIR)/flow/cts.tcl
 export POST_CTS_TCL            = $(PROJECT_DIR)/flow/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING  = 1

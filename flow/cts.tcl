@@ -10,17 +10,29 @@ set_wire_rc -clock -layer M5
 set clock_port [$block findBTerm clk]
 set clock_net [$clock_port getNet]
 
-# SRAM clock pins
-# they leave the net while the tree is built and join the register tree afterwards, so that the
-# builder gives them no macro tree of their own, clocked far apart from the flops
-set ::tce_sram_clock_pins {}
+# SRAM clock gates
+# the gate in each SRAM wrapper leaves the net while the tree is built and joins the register tree
+# afterwards, above a leaf buffer, so that the builder gives the macros no tree of their own,
+# clocked far apart from the flops
+set ::tce_sram_gates {}
 foreach iterm [$clock_net getITerms] {
-  if { [[[$iterm getInst] getMaster] isBlock] } {
-    lappend ::tce_sram_clock_pins [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
-    $iterm disconnect
+  set inst [$iterm getInst]
+  if { ![string match ICG* [[$inst getMaster] getName]] } {
+    continue
+  }
+  set gated_net [[$inst findITerm GCLK] getNet]
+  if { $gated_net eq "NULL" } {
+    continue
+  }
+  foreach load [$gated_net getITerms] {
+    if { [[[$load getInst] getMaster] isBlock] } {
+      lappend ::tce_sram_gates [$inst getName]
+      $iterm disconnect
+      break
+    }
   }
 }
-puts "cts: [llength $::tce_sram_clock_pins] macro clock pins taken off clk until the tree is built"
+puts "cts: [llength $::tce_sram_gates] SRAM clock gates taken off clk until the tree is built"
 
 # trunk
 # the root buffer sits under the clk pin in the middle of the north edge and drives two halves of

@@ -66,19 +66,7 @@ while { [llength $front] } {
   }
 }
 
-# SRAM clock pins
-# each macro clock pin gets a buffer of its own beside it, on the same parent net as the nearest
-# leaf buffer, so the macro is clocked with the flops around it; a macro clock pin loads 25 fF,
-# and with one BUFx8 for both pins of a macro the macros came 40 ps after their flops at the slow
-# corner, which cost hold buffers into the macros and setup out of them, so each pin takes the
-# strongest buffer of the list
-set macro_master [[ord::get_db] findMaster [lindex $::env(TCE_CLOCK_BUFFERS) 0]]
-foreach pin $::tce_sram_clock_pins {
-  lassign $pin inst_name pin_name
-  set inst [$block findInst $inst_name]
-  set box [[$inst findITerm $pin_name] getBBox]
-  set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
-  set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+proc nearest_leaf { leaves x y } {
   set nearest ""
   set distance 0
   foreach leaf $leaves {
@@ -93,19 +81,70 @@ foreach pin $::tce_sram_clock_pins {
       }
     }
   }
-  set parent [[$nearest findITerm A] getNet]
-  set name clk_macro_[regsub -all {[^A-Za-z0-9]+} [regsub {\.u_macro$} $inst_name ""] _]_$pin_name
-  set buffer [odb::dbInst_create $block $macro_master $name]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  set net [odb::dbNet_create $block ${name}_net]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $parent
-  [$buffer findITerm Y] connect $net
-  [$inst findITerm $pin_name] connect $net
-  puts [format "post_cts: %s clocks %s/%s beside %s, %.1f um from it" $name $inst_name $pin_name \
-    [$nearest getName] [expr { double($distance) / $dbu }]]
+  return [list $nearest $distance]
 }
+
+# SRAM clock gates
+# each SRAM gate hangs on a net of the register tree above the leaf buffer nearest to it, and each
+# macro clock pin behind it gets a buffer of its own beside the pin; a macro clock pin loads 25 fF,
+# and with one BUFx8 for both pins of a macro the macros came 40 ps after their flops at the slow
+# corner, which cost hold buffers into the macros and setup out of them; the gate adds its own delay
+# ahead of that buffer, so it joins the tree TCE_MACRO_GATE_LEVEL levels above the leaf buffer
+set macro_master [[ord::get_db] findMaster [lindex $::env(TCE_CLOCK_BUFFERS) 0]]
+foreach gate_name $::tce_sram_gates {
+  set gate [$block findInst $gate_name]
+
+  # the placer left some gates beside their enable logic, up to 40 fF of wire away from the
+  # macro, which made the macro clock 170 ps late (run r42); each gate goes beside its macro pin
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if { [[[$iterm getInst] getMaster] isBlock] } {
+      set box [$iterm getBBox]
+      $gate setLocation [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]
+      break
+    }
+  }
+  lassign [$gate getLocation] x y
+  lassign [nearest_leaf $leaves $x $y] nearest distance
+  set parent [[$nearest findITerm A] getNet]
+  for { set level 1 } { $level < $::env(TCE_MACRO_GATE_LEVEL) } { incr level } {
+    set upper ""
+    foreach iterm [$parent getITerms] {
+      if { [$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] in $clock_buffers } {
+        set upper [[[$iterm getInst] findITerm A] getNet]
+      }
+    }
+    if { $upper eq "" } {
+      break
+    }
+    set parent $upper
+  }
+  [$gate findITerm CLK] connect $parent
+  puts [format "post_cts: %s joins %s, near %s, %.1f um away" $gate_name [$parent getName] \
+    [$nearest getName] [expr { double($distance) / $dbu }]]
+
+  set gated_net [[$gate findITerm GCLK] getNet]
+  $gated_net setSigType CLOCK
+  foreach iterm [$gated_net getITerms] {
+    set inst [$iterm getInst]
+    if { ![[$inst getMaster] isBlock] } {
+      continue
+    }
+    set pin_name [[$iterm getMTerm] getName]
+    set box [$iterm getBBox]
+    set name clk_macro_[regsub -all {[^A-Za-z0-9]+} [regsub {\.u_macro$} [$inst getName] ""] _]_$pin_name
+    set buffer [odb::dbInst_create $block $macro_master $name]
+    $buffer setLocation [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    $iterm disconnect
+    [$buffer findITerm A] connect $gated_net
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    puts "post_cts: $name clocks [$inst getName]/$pin_name behind $gate_name"
+  }
+}
+
 detailed_placement
 
 set ::tce_clock_mux [$mux getName]
@@ -113,6 +152,8 @@ source $::env(PROJECT_DIR)/flow/scan_order.tcl
 
 # port budgets against the built tree, in both modes
 load_modes
+estimate_parasitics -placement
+source $::env(PROJECT_DIR)/flow/gate_balance.tcl
 estimate_parasitics -placement
 source $::env(PROJECT_DIR)/flow/clock_balance.tcl
 estimate_parasitics -placement
