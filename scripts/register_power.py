@@ -10,6 +10,7 @@ from pathlib import Path
 
 REGISTER_CELL = re.compile(r"^(S?DFF|SDF|DHL|DLL)")
 GATE_CELL = re.compile(r"^ICG")
+TIE_CELL = re.compile(r"^TIE(HI|LO)")
 BUFFER_CELL = re.compile(r"^(BUF|HB\d|CKBUF)")
 INVERTER_CELL = re.compile(r"^(INV|CKINV)")
 OUTPUT_PINS = {"Y", "Q", "QN", "GCLK", "CON", "SN", "H", "L"}
@@ -302,11 +303,18 @@ def main():
 
     # registers
     registers = {}
+    tied = []
     for name, (cell, pins) in instances.items():
         if GATE_CELL.match(cell) or not REGISTER_CELL.match(cell):
             continue
         if "CLK" not in pins:
             raise ReportError(f"register {name} ({cell}) has no clock connection")
+
+        # spare flops have their clock on a tie cell and are counted apart
+        _, driver, _ = driver_of(pins["CLK"], tracer.inputs, tracer.instances, tracer.connections, tracer.aliases)
+        if driver is not None and TIE_CELL.match(instances[driver][0]):
+            tied.append(name)
+            continue
         output = next((pin for pin in ("QN", "Q") if pin_key(name, pin) in activity), None)
         if output is None:
             raise ReportError(f"activity file has no entry for {pin_key(name, 'QN')} or {pin_key(name, 'Q')} "
@@ -461,6 +469,7 @@ def main():
     lines += table(total_rows, ["", "count", "mW", "saving mW"], {1, 2, 3})
     lines.append("")
     lines.append(f"registers clocked on an inverted clock: {sum(1 for item in registers.values() if item['inverted'])}")
+    lines.append(f"registers with a clock on a tie cell (spare cells), not counted above: {len(tied)}")
     lines.append(f"candidate RTL registers: {len(candidates)}, of which {wide_groups} have {WIDE_GROUP} bits or more")
     lines.append("")
     lines.append("The saving takes a candidate's internal power as clock-pin power and scales it by the share of "
