@@ -252,6 +252,8 @@ def main():
            [r"^FAIL  \S+blank: window0.gds holds no shape outside the die boundary"], report)
 
     # final figures with too many SLVT cells, a late clock and a core off the frozen outline
+    # the late clock is reg_clk's, because the clk rows are pending in release 1.2 and a pending row
+    # takes any figure of its item
     final = out / "final"
     final.mkdir(exist_ok=True)
     figures = [
@@ -262,7 +264,7 @@ def main():
         "figures: cell area 12075.1 um2, macro area 9783.5 um2, core area 36183.0 um2",
     ]
     for mode, clock, corner, latest in [("func", "clk", "slow", "412.0"), ("func", "clk", "fast", "205.2"),
-                                        ("func", "reg_clk", "slow", "135.1"), ("func", "reg_clk", "fast", "84.8"),
+                                        ("func", "reg_clk", "slow", "205.0"), ("func", "reg_clk", "fast", "84.8"),
                                         ("shift", "clk", "slow", "350.5"), ("shift", "clk", "fast", "205.2")]:
         figures.append(f"figures: clock {mode} {clock} {corner} insertion {float(latest) - 20:.1f} to {latest} ps "
                        f"skew 20.0 ps latest u_macro/clk")
@@ -270,7 +272,7 @@ def main():
     expect("final check on off-target figures",
            [sys.executable, "scripts/check_final.py", "--figures", str(final / "figures.txt"), "--config", "flow/config.mk"],
            [r"^FAIL  final/outline\s+core 400.032 x 90.450", r"^FAIL  final/slvt\s+38000 of 88000 cells SLVT",
-            r"^FAIL  final/insertion/func/clk/slow\s+392.0 to 412.0 ps"], report)
+            r"^FAIL  final/insertion/func/reg_clk/slow\s+185.0 to 205.0 ps"], report)
     (final / "short.txt").write_text("\n".join(figures[:4]) + "\n")
     expect("final check on figures without the clock lines",
            [sys.executable, "scripts/check_final.py", "--figures", str(final / "short.txt"), "--config", "flow/config.mk"],
