@@ -3,14 +3,16 @@ Integration notes
 
 The chip places four copies of ``tce``, one beside each memory controller.
 Every copy is the same hard block with one layout and one set of views. The
-present layout is that of release 1.1, run r31, built by the flow of commit
-0b24346 and recorded at commit 7ad48b8 by sign-off run r36. A figure marked
-"run r36" is taken from the run records. A figure marked "r31 layout" was
-measured on the built files of that layout with the project's constraints
-and scripts. The pins are those of release 1.0 (run r13), unchanged. The
-ports and the behaviour seen at them are specified in the Tulear-TCE
-interface, and the construction of the block in the Tulear-TCE
-specification.
+present layout is that of release 1.2, run r51, built by the flow of commit
+4ce358c from the RTL of commit c9f00f9 and recorded at commit 9e7c977 by
+sign-off run r52. A figure marked with a run, such as "run r52", is taken
+from the records of that run. Run r54 is the sign-off power check on the r51
+layout over the measured window of the workload. A figure marked "r51
+layout" was measured on the built files of that layout with the project's
+constraints and scripts. Figures of release 1.1 (the r31 layout and sign-off
+run r36) are kept only for comparison and are marked as such. The ports and
+the behaviour seen at them are specified in the Tulear-TCE interface, and
+the construction of the block in the Tulear-TCE specification.
 
 Outline and pins
 ----------------
@@ -25,17 +27,23 @@ Signal pins sit on three edges, grouped by their neighbour. Every pin is
 and M5 tracks, 0.012 um off a 0.048 um grid from the block origin.
 
 =====  =====  ======  =======================  ========================================
-Edge   Layer  Pins    Span (um, r31 layout)    Ports, west to east or bottom to top
+Edge   Layer  Pins    Span (um, r51 layout)    Ports, west to east or bottom to top
 =====  =====  ======  =======================  ========================================
-north  M5     607     x 21.900 to 329.100      ``n_req_*``, ``n_wv_*``, ``clk`` and
-                                               ``rst_n`` at x 183.5, ``n_wt_*``,
-                                               ``n_rd_*``
-south  M5     568     x 46.476 to 350.412      ``s_mreq_*``, ``s_mwd_*``, ``s_mrd_*``
-west   M4     115     y 32.172 to 90.732       ``reg_*`` (with ``reg_clk`` and
+north  M5     607     x 21.900 to 329.292      ``n_req_*``, ``n_wv_*``, ``rst_n`` at
+                                               x 178.380 and ``clk`` at x 185.484,
+                                               ``n_wt_*``, ``n_rd_*``
+south  M5     568     x 48.780 to 326.412      ``s_mreq_*``, ``s_mwd_*``, ``s_mrd_*``
+west   M4     115     y 32.172 to 88.524       ``reg_*`` (with ``reg_clk`` and
                                                ``reg_rst_n``), then ``scan_*`` and
                                                ``test_mode``
 east   none
 =====  =====  ======  =======================  ========================================
+
+The flow places the pins within the stretch of their group in every run. The
+r51 layout keeps the edges, layers and order of groups of releases 1.0 and
+1.1, but 1,091 of its 1,290 signal pins lie elsewhere than in the r31 layout,
+by up to 104.4 um. A chip wired to the abstract of release 1.1 must therefore
+be wired again to that of release 1.2.
 
 Orientation
 -----------
@@ -133,23 +141,38 @@ or route.
 
 The power corner is the typical one (TT, 0.70 V, 25 °C), because the SRAMs
 have views at that corner only. The power is that of the functional mode at
-690 ps on the testbench's workload run.
+690 ps on the testbench's workload run, averaged over the whole run. The
+measured window is the part of that run in which the workload sustains one
+line every two cycles (5,730.8 to 9,706.6 ns).
 
-====================================  ===============================  ===================
+====================================  ===============================  ========================
 Figure                                Value                            Source
-====================================  ===============================  ===================
-power of one copy                     121.2 mW                         run r36
-of which the 17 SRAMs                 100.7 mW                         run r36
-supply current of one copy            173.2 mA (121.2 mW at 0.70 V)    run r36
-supply current of four copies         693 mA                           run r36
-even share per M9 strap               5.2 mA (VDD), 5.1 mA (VSS)       run r36
-static drop inside the block          2.05% (14.4 mV) on VDD,          run r36, limit 3%
-                                      2.02% (14.1 mV) on VSS
-====================================  ===============================  ===================
+====================================  ===============================  ========================
+power of one copy, whole run          36.72 mW                         run r52
+of which the 17 SRAMs                 26.51 mW                         run r52
+supply current of one copy            52.5 mA (36.72 mW at 0.70 V)     run r52
+supply current of four copies         210 mA                           run r52
+even share per M9 strap               1.6 mA (VDD), 1.5 mA (VSS)       run r52
+static drop inside the block          0.62% (4.33 mV) on VDD,          run r52, limit 3%
+                                      0.61% (4.25 mV) on VSS
+power of one copy, measured window    106.2 mW                         run r54
+of which the 17 SRAMs                 55.7 mW                          run r54
+supply current in the window          151.7 mA a copy, 607 mA for      run r54
+                                      four copies
+====================================  ===============================  ========================
 
 The power counts each SRAM at its Liberty power plus 1.2 mW, which holds
-20.4 mW of margin for the memories. The worst drop lies at the four stacked
-address-tag macros.
+20.4 mW of margin for the memories. The worst drop lies at the address-tag
+macros. Every SRAM clock is gated in release 1.2, so a memory's clock pin
+toggles only in the cycles that its gate enables. The block therefore takes
+2.9 times its whole-run average in the measured window, against 1.3 times in
+release 1.1, and the chip's grid must be sized for the window figures. The
+static drop was computed at the whole-run power only, and the drop at the
+window's power has not been computed.
+
+For comparison, release 1.1 took 121.2 mW over the whole run (run r36) and
+160.9 mW in the measured window (run r53), with its SRAM clocks running
+free, and dropped 2.05% on VDD (run r36).
 
 Clocks
 ------
@@ -184,33 +207,65 @@ Ports                                          Clock        Outside      Outside
 ``scan_en``, in shift only                     ``clk``      280 ps       0
 =============================================  ===========  ===========  ===========
 
+The registers at the ports of ``clk`` arrive within 22.7 ps of the mean at the
+slow corner, against the sign-off limit of 34.5 ps (run r52). The worst setup
+path of the block runs from ``s_mrd_id`` into the enable of a line-buffer gate
+of the fill unit and has 2.3 ps of slack at SS (run r52), so ``s_mrd_id``
+fails inside the block if it exceeds its budget by more than that.
+
 The chip's tree balances the clock at the neighbouring flops against the mean
 register arrival of each copy, given below with the range over all clock
 pins of registers, clock gates and macros. Derates are included. The latest
-``clk`` sinks are flops behind the clock gates of the fill line buffers and
-the write-back buffer, no longer an SRAM clock pin.
+``clk`` sinks are flops behind register clock gates, ``u_tweak.plain_read``
+at SS and ``u_cache.u_fill.slot_way[0]`` at FF.
 
 =================  ======  =====================  ===================  ========================
 Clock, mode        Corner  Earliest sink (ps)     Latest sink (ps)     Mean register arrival
                                                                        (ps)
 =================  ======  =====================  ===================  ========================
-``clk``, func      SS      224.7                  292.5                257.2
-``clk``, func      TT      not measured           not measured         194.1
-``clk``, func      FF      135.6                  184.3                159.0
-``reg_clk``, func  SS      80.9                   98.6                 90.8
-``reg_clk``, func  TT      not measured           not measured         66.7
-``reg_clk``, func  FF      47.5                   58.3                 53.1
-``clk``, shift     SS      224.7                  292.5                257.2
-``clk``, shift     TT      not measured           not measured         194.0
-``clk``, shift     FF      135.6                  184.3                159.0
+``clk``, func      SS      264.8                  371.7                316.5
+``clk``, func      TT      not measured           not measured         239.2
+``clk``, func      FF      160.3                  230.0                195.7
+``reg_clk``, func  SS      107.8                  133.5                120.6
+``reg_clk``, func  TT      not measured           not measured         89.0
+``reg_clk``, func  FF      62.2                   79.4                 71.2
+``clk``, shift     SS      264.8                  371.7                316.5
+``clk``, shift     TT      not measured           not measured         239.2
+``clk``, shift     FF      160.3                  230.0                195.7
 =================  ======  =====================  ===================  ========================
 
-The earliest and latest sinks are those that ``make check-final`` reports on
-the r31 layout, and the mean register arrivals are the sign-off command's
-figures of run r36. The typical corner's extremes were not measured for
-release 1.1. The timing models carry the same trees as clock-tree-path arcs
-on ``clk`` and ``reg_clk``. The insertion delay and skew of each tree are
-bounded in the Tulear-TCE specification, section Clock budgets.
+The earliest and latest sinks are those that ``make final-figures`` reports on
+the r51 layout, and the mean register arrivals are the sign-off command's
+figures of run r52. The typical corner's extremes were not measured. At SS the
+mean arrival of ``clk`` is 59.3 ps later than in release 1.1 (257.2 ps, run
+r36), because a gate and one of the builder's buffers stand above each gated
+leaf, and that of ``reg_clk`` is 29.8 ps later (90.8 ps). A chip tree balanced
+to release 1.1 must therefore be balanced again. The timing models carry the
+same trees as clock-tree-path arcs on ``clk`` and ``reg_clk``. The insertion
+delay and skew of each tree are bounded in the Tulear-TCE specification,
+section Clock budgets, and release 1.2 exceeds both bounds of ``clk`` at the
+slow and the fast corner.
+
+Clock gating
+~~~~~~~~~~~~
+
+Release 1.2 gates the clocks inside the block. The r51 layout holds 307
+clock gates (45 in release 1.1), and 13,203 of its 13,853 registers (95.3%)
+stand behind one. Each of the 20 SRAM clock pins stands behind a gate in its
+wrapper, with a ``BUFx12f_ASAP7_75t_L`` of its own between the gate and the
+pin. The macro clocks therefore carry the delay of a gate as well as that of
+the tree. The layout hangs each SRAM gate on the tree net that brings its
+macro pin nearest to 25 ps ahead of the mean register arrival at SS.
+
+The gates and their enables lie wholly inside the block, and their
+clock-gating checks are timed and closed there with the rest of the block
+(run r52). The chip needs no clock-gating constraint of its own and sees the
+gates only through the port budgets and the clock-tree arcs of the models.
+Every gate opens while ``scan_en`` is high, so every gated flop shifts, and
+while its domain is in reset, which is one more reason that both clocks must
+run while the resets are low. The gated groups, their enables and the SRAM
+gates are given in the Tulear-TCE specification, sections Clock gating and
+SRAM clocks.
 
 Resets
 ------
@@ -257,15 +312,15 @@ In functional operation ``test_mode`` and ``scan_en`` must be held at 0, and
 Item                   Value
 =====================  ===================================================================
 chains                 16, chain i from ``scan_in[i]`` to ``scan_out[i]``, on the west edge
-length                 865 flops, 866 in chains 2, 7 and 13, 13,843 in all (r33 layout)
-order                  leaf buffer by leaf buffer in the clock tree's order, cut into equal
-                       lengths; chain 0 begins on a core-clock flop ahead of 79
-                       register-port flops
+length                 865 flops, 866 in chains 2, 7 and 13, 13,843 in all (r51 layout)
+order                  stitched after the clock tree, leaf buffer by leaf buffer in the
+                       tree's order, and cut into equal lengths. Chain 0 begins on a
+                       core-clock flop ahead of 79 register-port flops (r51 layout).
 shift clock            ``clk`` at 10 ns (100 MHz), ``test_mode`` at 1
-shift enable           ``scan_en``, high to shift
+shift enable           ``scan_en``, high to shift, which also opens every clock gate
 polarity               each flop shifts from the inverted output of the one before it, and
                        the data inverts at each stage
-outside the chains     the ten flops of the five synchronizers
+outside the chains     the ten flops of the five synchronizers and the 41 spare flops
 =====================  ===================================================================
 
 The order of the flops in each chain is held in the netlist only. No scan
@@ -304,8 +359,9 @@ flip-flop, no scan    ``DFFHQNx1_ASAP7_75t_L``   1      ``spare_gCC_RR_dff_0``
 ====================  =========================  =====  ===========================
 
 A group takes 1.08 um2, and the 41 groups hold 451 cells and 44.2 um2, which
-is 0.38% of the standard-cell area of release 1.1 (11,668 um2, run r31).
-No master of a group is on the don't-use list.
+is 0.37% of the standard-cell area of 11,982.3 um2 (r51 layout). The logic
+cell farthest from a group centre lies 22.1 um from it (r51 layout). No
+master of a group is on the don't-use list.
 
 Every input of a group, the flop's ``D`` and ``CLK`` included, is on the
 group's tie net ``spare_gCC_RR_low``, driven by its ``TIELOx1``. The outputs
@@ -344,8 +400,9 @@ stay as built. The change is made on the routed database:
    connect it to its new net. Disconnect the loads from their old driver and
    connect them to the spare output.
 3. A spare flop takes its ``CLK`` from the nearest leaf net of ``clk``. Its
-   arrival then counts in the skew, which must stay within the budgets of the
-   Tulear-TCE specification, section Clock budgets.
+   arrival then counts in the skew. Release 1.2 already exceeds the skew
+   budgets of the Tulear-TCE specification, section Clock budgets, so the
+   change must not widen the skew of the built tree.
 4. Rename each spare cell that was taken into use so that its name no longer
    starts with ``spare_``. The check then counts it as logic.
 5. Destroy the wires of every net that was touched, tie nets included, and
@@ -364,7 +421,9 @@ Hand-off views
 database, with ``manifest.txt`` giving the size and SHA-256 digest of each
 file and the digest and stage key of that database. It stops when the final
 database was built from another checkout, unless ``ALLOW_STALE_FINAL=1`` is
-given.
+given. The views of release 1.2 are those that the release run writes from
+the r51 layout, and their digests are those of that run, given in the
+Tulear-TCE overview, section Release 1.2.
 
 =====================================  ==============================================================
 View                                   Contents
@@ -420,8 +479,8 @@ SRAM layout
 
 The kit gives the SRAM shapes as abstracts, Liberty and Verilog models only,
 with no layout. ``tce.gds`` therefore holds an empty cell for each shape.
-KLayout on the GDS of the r13 layout found none of these cells with a shape
-or a child cell.
+KLayout on the final GDS of the r51 layout found none of these cells with a
+shape or a child cell.
 
 =====================  =========  =================
 Cell                   Copies     In ``tce.gds``
@@ -521,9 +580,10 @@ are written beside the functional models, one per corner in a session of its
 own, from the shift constraints without ``set_driving_cell``. They are valid
 only with ``test_mode`` held at 1. ``reg_clk`` gets no arcs there, and
 ``scan_en`` is timed to ``clk``. The bounds on ``rst_n`` and ``reg_rst_n``
-become setup checks (``setup_rising``) against ``clk`` that count the clock insertion delay,
-which the block's bound ignores, so the model is looser there by that delay
-(about 250 ps at the slow corner). The models also add pass-through arcs from
+become setup checks (``setup_rising``) against ``clk`` that count the clock
+insertion delay, which the block's bound ignores, so the model is looser
+there by that delay (about 320 ps at the slow corner in release 1.2, from the
+mean register arrival of run r52). The models also add pass-through arcs from
 ``rst_n`` to ``n_rd_valid`` and ``n_wt_valid``, and from ``reg_rst_n`` to
 ``reg_ack``.
 
@@ -532,11 +592,16 @@ derate the arcs itself, and the doubled derate of the SRAMs inside the block
 is then lost. ``make check-views`` holds each model's clock-to-output of
 ``n_rd_valid`` to flat timing of the final layout without derates within 5 ps
 and 1%. The model's table is read at the sample load plus the pin capacitance
-that the model gives the output, because that capacitance holds the block's own
-wire to the port and a timer adds it to the load. Read so, the release 1.1
-models lie within 0.3 ps of flat timing at every corner and in both modes.
+that the model gives the output, because that capacitance holds the block's
+own wire to the port and a timer adds it to the load. Read so, the release 1.1
+models lie within 0.3 ps of flat timing at every corner and in both modes. The
+models of release 1.2 are written and checked by the release run, and their
+figures and digests are those of that run, given in the Tulear-TCE overview,
+section Release 1.2.
 
-The abstract has been read by the router in an empty test floorplan (``make
-check-abstract``): every one of the 1,290 signal pins has an access point
-and lies on a track, and every LEF pin matches the GDS shape and label of its
-name. It has not been tried in a chip-level route or at another placement.
+The abstract of releases 1.0 and 1.1, whose pins are the same, has been read
+by the router in an empty test floorplan (``make check-abstract``): every one
+of the 1,290 signal pins has an access point and lies on a track, and every
+LEF pin matches the GDS shape and label of its name. The abstract of release
+1.2, whose pins have moved, goes through the same check in the release run.
+No abstract has been tried in a chip-level route or at another placement.

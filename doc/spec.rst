@@ -719,25 +719,47 @@ M8, M9      1.6            10.8        mesh, the block's supply pins
 ==========  =============  ==========  ======================================
 
 The SRAMs set the M5 straps. The sign-off power check takes each SRAM at its
-Liberty power plus 1.2 mW (5.2 mW, and 9.1 mW for a register file), against
+Liberty power plus 1.2 mW. With free-running macro clocks (releases 1.0 and
+1.1) that came to 5.2 mW a macro, and 9.1 mW for a register file, against
 about 20 mW for all standard cells together, and a 14.6 um wide address-tag
 macro meets only the M5 straps that cross it. With the stock 0.12 um straps
 at 5.4 um the tag macros dropped 30 mV (4.35%, run r07). The denser, wider
-straps bring the block to 2.10% (run r08), and to 2.05% in the released
-layout with its split via pads (run r14). M5 carried 16.5% of the
-signal wiring in run r06, so the straps cost no routing room that was in use.
+straps bring the block to 2.10% (run r08), and to 2.05% in the release 1.0
+layout with its split via pads (run r14). M5 carried 16.5% of the signal
+wiring in run r06, so the straps cost no routing room that was in use.
+
+Release 1.2 gates every macro clock and keeps the grid. Over the whole
+workload run the 17 SRAMs take 6.1 mW of Liberty power and the 20.4 mW
+allowance, and the standard cells 10.2 mW (run r52). The drop falls to 0.62%
+(4.33 mV) on VDD and 0.61% (4.25 mV) on VSS, still at the address-tag macros
+(run r52). In the measured window, where the workload sustains one line every
+two cycles, the block takes 106.2 mW, 55.7 mW of it in the SRAMs (run r54).
+The drop at that power has not been computed.
 
 The clock enters at the middle of the north edge. A hand-placed trunk of a
 BUFx16f root and BUFx12f buffers runs along the long axis to four taps, and
-the tree builder balances every register under it with a skew bound of 40 ps.
-The trunk's own nets are kept as laid, because the builder otherwise buffered
-them again, one half deeper than the other. The macros' clock pins are taken
-off the clock before the tree is built, and each pin hangs on a BUFx12f of its
-own beside it afterwards, on the parent net of the nearest leaf buffer, so the
-macros are clocked by the register tree and not by a separate one. After the
-tree, every leaf buffer whose registers arrive more than 15 ps ahead of the
-mean at the slow corner gets one more buffer at its input. The register-port
-half gets its own small tree behind the test clock mux.
+the tree builder balances every register and register clock gate under it
+with a skew bound of 40 ps, so each gated leaf has a gate and one buffer of
+the builder above its flops. The trunk's own nets are kept as laid, because
+the builder otherwise buffered them again, one half deeper than the other.
+
+The SRAM clock gates are taken off the clock before the tree is built, so the
+macros are clocked by the register tree and not by a separate one. Afterwards
+each gate is placed beside its macro pin, each pin hangs on a BUFx12f of its
+own behind the gate, and the gate joins the tree two levels above the nearest
+leaf buffer, because the gate and the pin buffer take about one stage more
+than a leaf buffer. Each gate then moves to the tree net, driven from within
+40 um of it, whose slow-corner arrival plus the gate's own delay to the pin
+comes nearest to 25 ps ahead of the mean register arrival, with at most two
+gates added to a net. The macros are aimed early because their read paths
+into the miss decision and the fill gates' enables bind. A gate placed at its
+enable logic made the macro clock 170 ps late (run r42), and macros at the
+mean left the fill gates' enables 106 ps short (run r47).
+
+After the tree, every leaf whose registers arrive more than 15 ps ahead of
+the mean at the slow corner gets one more buffer at its input, or at the
+gate's clock input where a gate drives the leaf. The register-port half gets
+its own small tree behind the test clock mux.
 
 Clock budgets
 ~~~~~~~~~~~~~
@@ -825,23 +847,43 @@ reg_clk            1.0      97.1 and 16.1                57.2 and 9.8           
 clk, functional    1.1      292.5 and 67.8               184.3 and 48.7               all but FF skew
 clk, shift         1.1      292.5 and 67.8               184.3 and 48.7               all but FF skew
 reg_clk            1.1      98.6 and 17.6                58.3 and 10.8                both
+clk, functional    1.2      371.7 and 106.9              230.0 and 69.8               none
+clk, shift         1.2      371.7 and 106.9              230.0 and 69.8               none
+reg_clk            1.2      133.5 and 25.8               79.4 and 17.2                both
 =================  =======  ===========================  ===========================  ================
 
-Release 1.1 (r31 layout) meets the slow-corner budgets. Its SRAM clock pins
-are on time, the trunk is kept as laid and the early leaves are delayed, as
-described above. At the fast corner the skew stays 6.7 ps over its budget:
-the leaves behind the fill buffers' clock gates arrive about 10 ps after the
-mean at both corners on long wires, and the round units' leaves about 10 ps
-before it.
+Release 1.1 (r31 layout) meets the slow-corner budgets. Its SRAM clock pins,
+each on a BUFx12f of its own on the parent net of the nearest leaf buffer,
+are on time, the trunk is kept as laid and the early leaves are delayed. At
+the fast corner the skew stays 6.7 ps over its budget: the leaves behind the
+fill buffers' clock gates arrive about 10 ps after the mean at both corners
+on long wires, and the round units' leaves about 10 ps before it.
+
+Release 1.2 (r51 layout) misses both budgets of ``clk`` at both corners, in
+both modes, and the eight rows are open in the pending list. The 307 clock
+gates put a gate and one of the builder's buffers above each gated leaf,
+which lifts the latest arrival to 371.7 ps at the slow corner (9.7 ps over)
+and 230.0 ps at the fast one (9.0 ps over). The fill unit's wide gated
+groups (slot lines, write-back line and line buffers) arrive last, about
+30 ps after the mean, and the valid and dirty rows of the lookup about 30 ps
+before it, so the skew reaches 106.9 ps at the slow corner and 69.8 ps at
+the fast one, against 69 and 42 ps. Three changes to the tree were tried
+against it: gates that drive their flops without the builder's buffers
+(runs r41 to r46, slow-corner skew 103 to 470 ps), the builder's own gated
+branches (run r47) and SRAM gates placed by arrival (runs r48 to r51, kept).
+``reg_clk`` keeps both budgets and takes 17.2 ps of its 22 ps at the fast
+corner.
 
 The budgets cover the whole tree. A layout that keeps an intended late or
 early clock for a group, such as an SRAM clock, must name the group and its
-reason in the flow script that sets it. The check still holds the global
-figure, and the offset is spent from the same budget.
+reason in the flow script that sets it, as the flow does for the SRAM clocks
+of release 1.2, aimed 25 ps early. The check still holds the global figure,
+and the offset is spent from the same budget.
 
 The constraints set no clock-path slew limit, so the clock slew is held by
 the sign-off clock-pin rule (60 ps at the typical corner) and Liberty's
-limits, and no separate slew measurement is made.
+limits, and no separate slew measurement is made. The worst clock pin of
+release 1.2 has 35.9 ps (run r52).
 
 Hold margins
 ------------

@@ -89,26 +89,34 @@ workload gives 2.000 cycles a line and a write-hit latency of 4 cycles.
 Mutants and coverage
 --------------------
 
-The mutation check of the sign-off command catches 29 of 30 mutants over all
-modules and 18 of 20 in control logic (runs r13, r14 and r36). The chip enables of a tag-data macro,
-of the low key macro and of a holding-buffer bank stuck at 1 add reads whose
-data no output uses, and the macro-enable check catches each of them in the
-first idle cycles after reset. Three survivors change nothing that the ports
-show while the matching valid is high, so no test of the interface can catch
-them:
+The mutation check of the sign-off command catches 28 of 30 mutants over all
+modules and 16 of 20 in control logic in release 1.2 (runs r52 and r56;
+release 1.1: 29 of 30 and 18 of 20, runs r13, r14 and r36). The testbench is
+locked, so no survivor gets a better test, and they stay listed:
 
 * the flag that keeps a request's realm judgement for its replay stuck at 0,
   which only enabled requests read, since a request in a disabled realm never
   misses,
 * the flush-state term of the base switch stuck at 1, because the flush-done
   pulse that it guards comes only in the flush state,
-* the flush flag of the write-back bookkeeping stuck at 0, because the flush
-  invalidates the whole cache and the next miss always has a clean victim.
+* a PLRU bit stuck at 1, which changes only the victim choice,
+* the write-clock enable of the pending table stuck at 1, which opens the gate
+  in idle cycles and changes only power,
+* the ``target_busy`` condition of one list's ``head_write`` stuck at 0, which
+  the RTL assertion on the write-queue credits catches in Verilator but the
+  mutation runs, which carry no assertions, do not,
+* ``flush_req`` inverted in the flush start, which the prover did not settle
+  in its time.
 
-The coverage check of the sign-off command reaches 100% of the RTL's 949
-lines and 438 branches on the twelve testbench runs (runs r07 and r36). The RTL
+Arrays that several clock gates write are packed, because the mutation
+prover cannot model a memory with several write clocks; written unpacked, the
+tweak unit's write queue left every survivor untried.
+
+The coverage check of the sign-off command reaches 100% of the RTL's 1,002
+lines and 454 branches on the twelve testbench runs (run r52; release 1.1:
+949 and 438, run r36). The RTL
 switches no coverage off, so there is no exclusion to give a reason for. The
-command itself leaves out 44 points in constant functions and in code that
+command itself leaves out 56 points in constant functions and in code that
 parameters switch off. Coverage is part of the front-end sign-off in CI from
 RTL freeze on.
 
@@ -229,12 +237,9 @@ as a figure and not judged, because hold with ideal clocks before the clock tree
 is not repaired by design. Hold is judged from the clock tree on, by the routed
 check (``make check-routed``), the final checks and the sign-off command.
 
-Since release 1.1 the placed layout misses setup in this check by 49.4 ps at
-the slow corner (run r23 layout), and the row stays in ``signoff/pending``.
-The placement repair keeps the don't-use list and gets no trial buffers from
-the timing-driven placement, so it stops short of its target, and the repair
-after the tree closes the rest. The routed layout meets setup at every corner
-in both modes (+20.0 ps at the slow corner at sign-off, run r32).
+Release 1.1 missed setup in this check by 49.4 ps at the slow corner (run
+r23 layout). The release 1.2 placed layout meets it (r51 layout), and the row
+is gone.
 
 Hold classes
 ------------
@@ -260,3 +265,50 @@ changes. It stops on a register whose clock it cannot trace, and on a
 register missing from the activity or power file. A truncated activity file,
 a missing power row and a register clocked from a data input were each seen
 to stop it.
+Registers whose clock pin sits on a tie cell (the spare flops) are counted
+apart.
+
+Clock gating
+------------
+
+``make equivalence-frozen`` proves the RTL of the working tree equal to the
+frozen RTL of commit 2e691cd. The four SRAM wrappers are black boxes in both
+and are compared at their pins, with their clock-enable and test pins left
+out, and the clock gates are proved as the enables of their flops. Release
+1.2 is EQUIVALENT. ``make equivalence-frozen-fault`` plants one changed enable
+in a copy of the RTL and must end NOT-EQUIVALENT.
+
+``make wrapper-proof`` proves each gated wrapper against its frozen self
+with a two-word model of the macro in which read data is free after a cycle
+without a read. Memory words are compared always and read data only in the
+cycle after a read. A planted wrapper whose gate opens on the write enable
+alone must fail, and does. The same target proves, for each of the 17
+instances, that every access meets its gate open, and a planted pending-table
+gate opened by reset alone must fail.
+
+Each gated array that reset or the flush clears has an assertion in the RTL
+that it is clear in the cycle after, and each consumer of macro read data
+has an assertion on the ungated clock that the data is used only in the
+cycle after its read. ``make check-late-read`` runs the locked testbench on a
+copy that skips the key read when the realm repeats; the bench's own checks
+pass that copy, and the read-data assertion must stop it, and does.
+
+Spare cells
+-----------
+
+``make check-spares`` reads the final and placed layouts and lists each
+spare group with its cells and places. It fails on a spare output with a
+load, a spare input not on a tie cell, a group that the placed layout had and
+the final one lacks, a barred or unfixed spare cell, spares over 1% of the
+standard-cell area, and a logic cell more than 25 um from every group. Its
+nine bad inputs are in ``make check-faults``.
+
+Window power
+------------
+
+``make power-window`` runs the power check of the sign-off command over the
+workload's measured window alone (``signoff/tce_window.toml``) and prints the
+power by group beside the last whole run's. It stops on a missing report,
+figure or group, on groups that do not add up to the total, and on runs of
+different layouts, constraints or bench.
+
