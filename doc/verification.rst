@@ -223,8 +223,12 @@ every DRC folder in the build to their windows and prints their union. The
 command does not print its windows, so the script names a clip's window by
 the span of the clip's shapes, and fails when two clips of one folder name
 the same window. It also fails on a folder without clips and on a clip with
-no shape, which ``make check-faults`` shows. The draws of release 1.0 are
-counted in its record.
+no shape, which ``make check-faults`` shows. With the final DEF and its LEFs
+it also sorts each uncovered window by what it holds (over macros only, cells
+or routing, or empty outside the macros) and fails while a window with cells
+or routing is uncovered. The draws of release 1.0 and release 1.2 are counted
+in their records; on the release 1.2 layout ten draws cover 244 of 370
+windows (run r57), and the target stays open.
 
 Placement check
 ---------------

@@ -123,4 +123,4 @@ drc-seed:
 	signoff run $(SIGNOFF_CONFIG) --only drc --seed $(DRC_SEED) -j $(SIGNOFF_FULL_THREADS) --out $(CHECK_DIR)/drc_seed$(DRC_SEED)
 
 drc-windows:
-	$(PYTHON) scripts/drc_windows.py $(DRC_FOLDERS)
+	$(PYTHON) scripts/drc_windows.py $(DRC_FOLDERS) --def $(RESULTS)/6_final.def --lef $(CELL_LEFS) $(MACRO_LEFS)

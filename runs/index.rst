@@ -92,6 +92,48 @@ r38    cd708f8     release run (--release),        sign-off      +20.0    0.0   
                    record passes; release 1.1
 r39    1c442e5     make signoff from a fresh       sign-off      +20.0    0.0      +8.6     36        0     80,905   11,668
                    clone: PASS, 24 of 24 steps
+r40    work tree   fill-unit gates, SRAM pins on   global route  -70.7    -12,909  +18.9    115             81,602   11,717
+                   the tree (partial RTL)
+r41    work tree   SRAM gates; gates drive their   global route  -149.5   -62,318  +15.8    35              80,940   11,653
+                   flops without the builder's
+                   buffers (skew 326 ps)
+r42    work tree   gates sized x4 and x5, compact  global route  -188.5   -71,503  +21.3    66              82,063   11,783
+                   groups only (skew 228 ps)
+r43    work tree   SRAM gates beside their pins    global route  -158.0   -54,883  +24.1    99              81,449   11,747
+                   (skew 111 ps)
+r44    work tree   gate clock points by arrival    after tree    -150.6   -43,511  +4.3                     80,681   11,652
+                   (skew 103 ps)
+r45    work tree   whole RTL (skew 285 ps, 25      global route  -192.2   -74,855  +5.6     74              97,843   13,055
+                   gates on one net)
+r46    work tree   at most two gates a net (skew   global route  -318.3   -80,354  -128.9   81              94,691   12,799
+                   470 ps), dropped
+r47    work tree   builder's gated branches,       global route  -103.3   -24,584  +18.4    46              86,999   12,137
+                   packed write queue
+r48    work tree   SRAM clocks aimed 25 ps early   global route  -80.3    -22,391  +25.9    71              86,517   12,101
+r49    work tree   slot phases ungated, slot and   final report  -1.8     -1.8     +8.5     39        0     84,127   11,982
+                   next-pointer gates on lookups
+r50    work tree   SRAM clocks aimed 10 ps early   final report  -9.3     -57.9    +9.9     41        0     84,466   12,012
+                   (dropped)
+r51    4ce358c     the r49 flow, release layout    final report  -1.8     -1.8     +8.5     39        0     84,127   11,982
+r52    9e7c977     make signoff-record on r51:     sign-off      +2.3     0.0      +8.6     39        0     84,127   11,982
+                   SIGNOFF PASS, new record
+r53    cd708f8     power of the measured window    power
+                   on the release 1.1 layout
+                   (run before r40): 121.2 mW
+                   whole run, 160.9 mW window
+r54    9e7c977     power of the measured window    power
+                   on the r51 layout: 36.7 mW
+                   whole run, 106.2 mW window
+r55    9e7c977     make signoff from a fresh       sign-off      +2.3     0.0      +8.6     39        0     84,127   11,982
+                   clone: PASS, 24 of 25 steps
+                   (check-faults)
+r56    9e7c977     release run (--release):        sign-off      +2.3     0.0      +8.6     39        0     84,127   11,982
+                   PASS, nothing open
+r57    be1631f     further DRC draws on the r51    DRC                                                0
+                   layout: seeds 2 to 10, 244
+                   of 370 windows covered
+r58    be1631f     make signoff from a fresh       sign-off      +2.3     0.0      +8.6     39        0     84,127   11,982
+                   clone: PASS, 25 of 25 steps
 =====  ==========  ==============================  ============  =======  =======  =======  ========  ====  =======  ========
 
 Runs r05 and r06 are timed with propagated clocks after the tree and repair,
@@ -123,3 +165,11 @@ routing after its repairs. The figures of r11 are the flow's own final
 report, not the sign-off command's. Runs r12 to r15 are whole runs of the
 sign-off command. Run r13 wrote ``signoff.csv``, and r14 and r15 passed the
 record check against it.
+
+Release 1.2 has its layout trials and whole runs in ``r40_r58_release12``.
+The figures of r40 to r48 are the flow's own, at the stage named (after the
+tree: the repair that follows it), and their overflow is that of the first
+global-route pass; those of r49 to r51 are the flow's final report with the
+overflow after the repairs. The skew named in a row is the flow's figure at
+SS after the tree.
+
