@@ -277,7 +277,8 @@ passes 30 of 30. ``signoff run --release`` (run r56) gave SIGNOFF PASS with
 nothing open: 29 passed, the lock 3 of 3 and the record 17 of 17.
 ``make signoff`` from a fresh clone of be1631f with an empty HOME (run r58)
 rebuilt the same final database again and gave SIGNOFF PASS (28 passed,
-record 17 of 17), with all 25 own steps passed.
+record 17 of 17), with all 25 own steps passed. The CI script (``.ci/run``)
+on another fresh clone of be1631f passed 26 of 26 steps.
 
 The views of runs r55 and r58 come from the judged database (manifest
 database sha256 ab5378f7...), and both runs wrote the same files but for the
