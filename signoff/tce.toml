@@ -1,4 +1,4 @@
-include = "signoff/tce.limits.toml"
+include = ["signoff/tce.limits.toml", "signoff/tce_block.toml"]
 design = "design.json"
 patience = 3
 
@@ -6,80 +6,3 @@ patience = 3
 synth = "build/synth/tce.v"
 def = "build/flow/results/asap7/tce/base/6_final.def"
 gds = "build/flow/results/asap7/tce/base/6_final.gds"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/tce_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/tce_shift.sdc"]
-
-# drive and load of every port, as the constraints set them
-[[timing.port]]
-name = "*"
-modes = ["func", "shift"]
-driver = "BUFx4_ASAP7_75t_L"
-load_ff = 10
-
-# test ports, timed against clk with the north edge's budget
-[[timing.port]]
-name = "scan_*"
-modes = ["func", "shift"]
-input_ns = [0.0, 0.280]
-output_ns = [0.0, 0.280]
-
-[[macro]]
-name = "fakeram_256x64"
-model = ["sim/macros/fakeram_256x64.v"]
-
-[[macro]]
-name = "fakeram7_64x28"
-model = ["sim/macros/fakeram7_64x28.v"]
-
-[[macro]]
-name = "fakeram7_64x256"
-model = ["sim/macros/fakeram7_64x256.v"]
-
-[[macro]]
-name = "fakeregfile_64x64"
-model = ["sim/macros/fakeregfile_64x64.v"]
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_regs.port_request", "u_regs.core_ack", "u_regs.core_busy"]
-modes = ["func"]
-reason = "request level into the core, acknowledge and busy levels back to the register port, each through a two-flop synchronizer"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_regs.held_write", "u_regs.held_addr", "u_regs.held_wdata", "u_regs.core_rdata"]
-modes = ["func"]
-reason = "the access is held while the request level is high and taken by the core under the synchronized request, and the read data is held until the port takes it under the synchronized acknowledge"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_n", "reg_rst_n"]
-modes = ["func"]
-reason = "asserted asynchronously and released through a reset synchronizer in each domain"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "reg_rst_n"]
-modes = ["shift"]
-reason = "test mode bypasses both reset synchronizers, so the tester drives the resets straight at the shift clock"
-
-[[allow]]
-what = "unread_input"
-names = [
-  "n_req_data[0]", "n_req_data[1]", "n_req_data[2]", "n_req_data[3]", "n_req_data[4]", "n_req_data[5]",
-  "n_req_data[58]", "n_req_data[59]", "n_req_data[60]", "n_req_data[61]", "n_req_data[62]", "n_req_data[63]",
-  "reg_addr[0]", "reg_addr[1]",
-]
-reason = "the interface ignores the byte offset of a request's line address, the request word's zero field and the byte offset of a register address"
-
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement"
