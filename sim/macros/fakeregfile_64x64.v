@@ -1,7 +1,9 @@
-// enabled cycles of each port, summed over all instances of the shape, which the testbench bounds
+// enabled cycles of each port and edges of the write clock, summed over all instances of the shape,
+// which the testbench bounds
 package fakeregfile_64x64_use_pkg;
   longint unsigned read_enabled = 0;
   longint unsigned write_enabled = 0;
+  longint unsigned write_clocks = 0;
 endpackage
 
 module fakeregfile_64x64 (
@@ -43,6 +45,10 @@ module fakeregfile_64x64 (
     if (ren_in) begin
       fakeregfile_64x64_use_pkg::read_enabled++;
     end
+  end
+
+  always @(posedge wclk) begin
+    fakeregfile_64x64_use_pkg::write_clocks++;
   end
 
 endmodule
