@@ -1,0 +1,78 @@
+# revision 2 as a metal-only change on the release 1.2 layout
+ECO_LAYOUT          ?= $(BUILD)/eco1/layout
+ECO_BASE_DIGEST   = eco/base.sha256
+ECO_CHANGE        = eco/change.txt
+ECO_STAMPS        = $(BUILD)/eco1/stamps
+
+# the change starts from the rebuilt release 1.2 database, and stops when its digest differs
+.PHONY: eco-base eco-change eco-layout eco-database
+
+eco-base: final
+	@expected=$$(awk '{ print $$1 }' $(ECO_BASE_DIGEST)); \
+	found=$$(sha256sum $(RESULTS)/6_final.odb | awk '{ print $$1 }'); \
+	if [ "$$found" != "$$expected" ]; then \
+	  echo "eco-base: $(RESULTS)/6_final.odb has sha256 $$found, release 1.2 has $$expected; the change stops"; exit 1; fi; \
+	echo "eco-base: $(RESULTS)/6_final.odb equals the release 1.2 database ($$found)"
+
+ECO_CHANGE_KEY := $(call hash_of,$(ECO_CHANGE) $(ECO_BASE_DIGEST) scripts/eco_change.py flow/eco_change.tcl,$(FINAL_KEY))
+
+# spare cells mapped and rewired on the routed database; the changed nets lose their wires
+eco-change: eco-base
+	$(call run_stage,$(ECO_STAMPS)/change,$(ECO_CHANGE_KEY),\
+	  mkdir -p $(ECO_LAYOUT) && \
+	  $(PYTHON) scripts/eco_change.py --def $(RESULTS)/6_final.def --change $(ECO_CHANGE) \
+	    --tcl $(ECO_LAYOUT)/edits.tcl --spares $(ECO_LAYOUT)/used_spares.txt --nets $(ECO_LAYOUT)/changed_nets.txt \
+	    --report $(ECO_LAYOUT)/change_report.txt --registers $(ECO_LAYOUT)/registers.txt && \
+	  ECO_BASE_ODB=$(RESULTS)/6_final.odb ECO_EDITS=$(ECO_LAYOUT)/edits.tcl ECO_PATCHED_ODB=$(ECO_LAYOUT)/patched.odb \
+	    ECO_PATCHED_DEF=$(ECO_LAYOUT)/patched.def $(PNR_TOOL) -threads $(PNR_THREADS) -no_init -exit flow/eco_change.tcl \
+	    > $(ECO_LAYOUT)/eco_change.log 2>&1)
+	@grep -h "^change: " $(ECO_LAYOUT)/change_report.txt
+	@grep -h "^eco_change: " $(ECO_LAYOUT)/eco_change.log
+
+# the changed nets routed alone, the GDS streamed, and the database and netlist of the change
+ECO_LAYOUT_KEY := $(call hash_of,flow/eco_route.tcl scripts/eco_splice.py tools/eco_route.mk mk/eco_route.mk \
+                    scripts/def_pin_order.py flow/eco_database.tcl,$(ECO_CHANGE_KEY))
+ECO1_LAYOUT_KEY = $(ECO_LAYOUT_KEY)
+
+eco-layout: eco-change
+	$(call run_stage,$(ECO_STAMPS)/layout,$(ECO_LAYOUT_KEY),\
+	  $(MAKE) --no-print-directory eco-route && $(MAKE) --no-print-directory eco-gds && \
+	  $(PYTHON) scripts/def_pin_order.py $(ECO_FINAL_DEF) $(ECO_LAYOUT)/database.def && \
+	  ECO_LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" ECO_DEF=$(ECO_LAYOUT)/database.def \
+	    ECO_ODB=$(ECO_LAYOUT)/tce_eco1.odb ECO_NET=$(ECO_LAYOUT)/tce_eco1.v \
+	    $(PNR_TOOL) -threads $(PNR_THREADS) -no_init -exit flow/eco_database.tcl > $(ECO_LAYOUT)/eco_database.log 2>&1 && \
+	  grep "^eco_database: " $(ECO_LAYOUT)/eco_database.log)
+	@grep -h "^eco_splice: \(nets\|wire\|vias\)" $(ECO_LAYOUT)/eco_splice.txt 2>/dev/null || true
+	@ls -l $(ECO_FINAL_DEF) $(ECO_GDS) $(ECO_LAYOUT)/tce_eco1.odb $(ECO_LAYOUT)/tce_eco1.v
+
+# the project's checks on the changed layout
+.PHONY: eco-spares eco-equivalence-layout eco-scan-shift
+
+eco-spares:
+	$(MAKE) --no-print-directory check-spares SPARES_DEF=$(ECO_FINAL_DEF) USED_SPARES=$(ECO_LAYOUT)/used_spares.txt \
+	  CHECK_DIR=$(BUILD)/eco1/so
+
+eco-equivalence-layout:
+	$(MAKE) --no-print-directory eco-equivalence EQ_LAYOUT=$(abspath $(ECO_LAYOUT))/tce_eco1.odb \
+	  ECO_SPARES=$(abspath $(ECO_LAYOUT))/used_spares.txt ECO_REGISTERS=$(abspath $(ECO_LAYOUT))/registers.txt
+
+# the scan chains and the reset check on the changed netlist; the new flops are spare flops without scan
+eco-scan-shift:
+	$(MAKE) --no-print-directory scan-shift GATE_NETLIST=$(ECO_LAYOUT)/tce_eco1.v GATE_DIR=$(BUILD)/eco1/gate
+
+eco-reset-x:
+	$(MAKE) --no-print-directory reset-x GATE_NETLIST=$(ECO_LAYOUT)/tce_eco1.v GATE_DIR=$(BUILD)/eco1/gate
+
+# the sign-off of the change; its record check compares with the rows of tce-eco1 in runs/signoff.csv
+ECO_SIGNOFF_CONFIG = signoff/tce-eco1.toml
+
+.PHONY: signoff-eco signoff-eco-front signoff-eco-record eco-reset-x
+
+signoff-eco-front:
+	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_THREADS) --out $(BUILD)/eco1/so/front
+
+signoff-eco:
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_FULL_THREADS)
+
+signoff-eco-record:
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_FULL_THREADS) --record
