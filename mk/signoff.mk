@@ -10,7 +10,8 @@ SDC_SHIFT     ?= constraints/tce_shift.sdc
 # each step runs on its own, and a failing one does not stop the next
 CI_STEPS ?= signoff-front model-test unit setup synth floorplan place signoff-early check-floorplan check-placed \
   route eco final check-routed check-final check-dont-use check-spares equivalence-final scan-shift reset-x views check-views \
-  check-abstract check-withdrawn check-faults gate-faults
+  check-abstract check-withdrawn check-faults gate-faults \
+  eco-rtl eco-bench signoff-eco-front eco-layout eco-spares eco-equivalence-layout
 
 .PHONY: ci signoff signoff-front signoff-early signoff-full check-floorplan check-placed check-routed check-final \
   final-figures equivalence-final check-withdrawn check-faults check-dont-use check-spares
@@ -81,9 +82,13 @@ check-dont-use:
 	  --final-def $(RESULTS)/6_final.def --scan-def $(RESULTS)/2_floorplan.def
 
 # the spare-cell groups of the final layout against those that placement made, with a list of them
+# after a metal-only change, USED_SPARES names the spares taken into use and SPARES_DEF the changed layout
+SPARES_DEF  ?= $(RESULTS)/6_final.def
+USED_SPARES ?=
+
 check-spares:
-	$(PYTHON) scripts/spare_cells.py --def $(RESULTS)/6_final.def --placed-def $(PLACED_DEF) \
-	  --lef $(CELL_LEFS) $(MACRO_LEFS) --patterns '$(DONT_USE)' --report $(CHECK_DIR)/spare_cells.txt
+	$(PYTHON) scripts/spare_cells.py --def $(SPARES_DEF) --placed-def $(PLACED_DEF) \
+	  --lef $(CELL_LEFS) $(MACRO_LEFS) --patterns '$(DONT_USE)' --report $(CHECK_DIR)/spare_cells.txt$(if $(USED_SPARES), --used $(USED_SPARES))
 
 # the whole sign-off, which holds the memory of the machine for its length, so it runs alone
 SIGNOFF_FULL_THREADS ?= 8
@@ -100,7 +105,9 @@ signoff-record:
 # from a clean checkout to the GDS, then the command and the project's own checks, each on its own
 SIGNOFF_STEPS ?= setup synth floorplan place cts route eco final signoff-full check-floorplan check-placed \
   check-routed check-final check-dont-use check-spares equivalence-final scan-shift reset-x views check-views check-abstract \
-  check-withdrawn check-faults gate-faults view-faults
+  check-withdrawn check-faults gate-faults view-faults \
+  eco-rtl eco-bench eco-synth eco-proof eco-proof-fault eco-layout signoff-eco eco-xor eco-spares eco-equivalence-layout \
+  eco-scan-shift eco-reset-x eco-views eco-check-views eco-check-abstract eco-check-pins eco-faults
 
 signoff:
 	$(PYTHON) scripts/ci_steps.py --make "$(MAKE)" --logs $(CHECK_DIR)/signoff $(SIGNOFF_STEPS)

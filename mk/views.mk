@@ -1,6 +1,11 @@
 VIEWS_DIR    = $(BUILD)/views
 VIEWS_WORK   = $(BUILD)/views_work
 VIEWS_ODB    = $(RESULTS)/6_final.odb
+VIEWS_DEF    = $(RESULTS)/6_final.def
+VIEWS_GDS    = $(RESULTS)/6_final.gds
+VIEWS_NET    = $(RESULTS)/6_final.v
+VIEWS_STAMP  = $(STAMPS)/final
+VIEWS_KEY    = $(FINAL_KEY)
 VIEWS_RUN    = $(PNR_TOOL) -threads $(PNR_THREADS) -no_init -exit
 TIMER       ?= sta
 
@@ -42,7 +47,7 @@ endef
 # the flat runs of the sample path take one thread each
 VIEW_CHECK_JOBS ?= 3
 
-VIEW_CHECK_ARGS = --def $(RESULTS)/6_final.def --database $(VIEWS_ODB) --stamp $(STAMPS)/final \
+VIEW_CHECK_ARGS = --def $(VIEWS_DEF) --database $(VIEWS_ODB) --stamp $(VIEWS_STAMP) \
   --corners $(VIEW_CORNERS) --modes $(VIEW_MODES) --sample $(VIEW_SAMPLE) --timer $(TIMER) \
   $(foreach corner,$(VIEW_CORNERS),--libs $(corner) $(VIEW_LIBS_$(corner))) \
   --flat-timer $(PNR_TOOL) --jobs $(VIEW_CHECK_JOBS) \
@@ -51,7 +56,7 @@ VIEW_CHECK_ARGS = --def $(RESULTS)/6_final.def --database $(VIEWS_ODB) --stamp $
 # the abstract in an empty test floorplan, routed on the block's own signal layers: the router's pin
 # access, and each pin against the GDS
 ABSTRACT_LAYERS     = M2-M7
-ABSTRACT_CHECK_ARGS = --def $(RESULTS)/6_final.def --tech-lef $(TECH_LEF) --cell-lefs $(CELL_LEFS) \
+ABSTRACT_CHECK_ARGS = --def $(VIEWS_DEF) --tech-lef $(TECH_LEF) --cell-lefs $(CELL_LEFS) \
   --tracks $(PLATFORM_DIR)/openRoad/make_tracks.tcl --layer-map $(PLATFORM_DIR)/KLayout/asap7.lyt \
   --layers $(ABSTRACT_LAYERS) --router $(PNR_TOOL) --threads $(PNR_THREADS)
 
@@ -63,14 +68,14 @@ ALLOW_STALE_FINAL ?= 0
 
 views:
 	@test -f $(VIEWS_ODB) || { echo "views: no final database $(VIEWS_ODB), run make final first"; exit 1; }
-	@if [ "$$(cat $(STAMPS)/final 2>/dev/null)" != "$(FINAL_KEY)" ]; then \
-	  echo "views: the final database has stage key $$(cat $(STAMPS)/final 2>/dev/null), the checkout $(FINAL_KEY)"; \
+	@if [ "$$(cat $(VIEWS_STAMP) 2>/dev/null)" != "$(VIEWS_KEY)" ]; then \
+	  echo "views: the final database has stage key $$(cat $(VIEWS_STAMP) 2>/dev/null), the checkout $(VIEWS_KEY)"; \
 	  if [ "$(ALLOW_STALE_FINAL)" != 1 ]; then echo "views: run make final, or set ALLOW_STALE_FINAL=1"; exit 1; fi; fi
 	rm -rf $(VIEWS_DIR) $(VIEWS_WORK)
 	mkdir -p $(VIEWS_DIR) $(VIEWS_WORK)
 
-	cp $(RESULTS)/6_final.gds $(VIEWS_DIR)/tce.gds
-	cp $(RESULTS)/6_final.v $(VIEWS_DIR)/tce.v
+	cp $(VIEWS_GDS) $(VIEWS_DIR)/tce.gds
+	cp $(VIEWS_NET) $(VIEWS_DIR)/tce.v
 	cp $(SDC_FUNC) $(VIEWS_DIR)/tce_func.sdc
 	cp $(SDC_SHIFT) $(VIEWS_DIR)/tce_shift.sdc
 	cp scripts/setup_platform.py $(VIEWS_DIR)/setup_platform.py
@@ -94,7 +99,7 @@ views:
 	done > manifest.txt
 # provenance lines: the database by digest, its stage key, and the commit, marked -dirty where the tree differs
 	@{ echo "# database $(notdir $(VIEWS_ODB)) $$(sha256sum $(VIEWS_ODB) | cut -d ' ' -f 1)"; \
-	  echo "# stage_key $$(cat $(STAMPS)/final)"; \
+	  echo "# stage_key $$(cat $(VIEWS_STAMP))"; \
 	  commit=$$(git rev-parse --verify -q HEAD || echo none); \
 	  if [ -n "$$(git --no-optional-locks status --porcelain 2>/dev/null)" ]; then commit=$$commit-dirty; fi; \
 	  echo "# commit $$commit"; } >> $(VIEWS_DIR)/manifest.txt

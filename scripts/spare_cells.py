@@ -1,5 +1,8 @@
 #!/usr/bin/env python3
-"""List the spare-cell groups of a layout and hold them to their rules: tied inputs, open outputs, allowed cells and reach."""
+"""List the spare-cell groups of a layout and hold them to their rules: tied inputs, open outputs, allowed cells and reach.
+
+With a list of the spares that a metal-only change took into use, those must have every input driven and off the tie
+nets, and every other spare must stay as placement left it."""
 
 import argparse
 import math
@@ -99,19 +102,20 @@ def statements(lines, path, first, section):
     raise LayoutError(f"{path}: the {section} section from line {first} has no end")
 
 
-def read_def(path):
+def read_def(path, ports=None):
     if not path.is_file():
         raise LayoutError(f"no file {path}")
     dbu = None
     components = {}
     nets = {}
     seen = set()
+    sections = ["COMPONENTS", "NETS"] + (["PINS"] if ports is not None else [])
     lines = enumerate(path.read_text().splitlines(), 1)
     for number, line in lines:
         words = line.split()
         if words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
             dbu = float(words[3])
-        if words[:1] not in (["COMPONENTS"], ["NETS"]):
+        if words[:1] not in [[section] for section in sections]:
             continue
         section = words[0]
         if len(words) != 3 or not words[1].isdigit() or words[2] != ";":
@@ -124,6 +128,8 @@ def read_def(path):
             count += 1
             if section == "COMPONENTS":
                 components[statement[1]] = component(statement, path, start)
+            elif section == "PINS":
+                ports[statement[1]] = port_direction(statement)
             else:
                 nets[statement[1]] = connections(statement, path, start)
         if count != declared:
@@ -131,7 +137,7 @@ def read_def(path):
         seen.add(section)
     if dbu is None:
         raise LayoutError(f"{path}: no UNITS DISTANCE MICRONS line")
-    for section in ("COMPONENTS", "NETS"):
+    for section in sections:
         if section not in seen:
             raise LayoutError(f"no {section} section in {path}")
     return dbu, components, nets
@@ -164,6 +170,25 @@ def connections(words, path, start):
     return found
 
 
+def port_direction(words):
+    for index, word in enumerate(words[:-2]):
+        if word == "+" and words[index + 1] == "DIRECTION":
+            return words[index + 2]
+    return None
+
+
+def read_used(path):
+    if not path.is_file():
+        raise LayoutError(f"no file {path}")
+    used = []
+    for line in path.read_text().splitlines():
+        words = line.split("#", 1)[0].split()
+        if len(words) > 1:
+            raise LayoutError(f"{path}: more than one name on the line '{line.strip()}'")
+        used += words
+    return used
+
+
 def centre(item, master, dbu):
     width, height = master.width, master.height
     if item.orient in ("E", "W", "FE", "FW"):
@@ -183,14 +208,17 @@ def main():
     parser.add_argument("--lef", type=Path, nargs="+", required=True)
     parser.add_argument("--patterns", required=True, help="the don't-use list in one string, as make gives it")
     parser.add_argument("--report", type=Path, required=True)
+    parser.add_argument("--used", type=Path, help="the spares that a metal-only change took into use, one name a line")
     args = parser.parse_args()
     items = Items("spares")
     patterns = args.patterns.split()
 
     try:
         masters = read_lefs(args.lef)
-        dbu, components, nets = read_def(args.layout)
-        placed = read_def(args.placed_def)[1]
+        ports = {} if args.used else None
+        dbu, components, nets = read_def(args.layout, ports)
+        placed_dbu, placed, placed_nets = read_def(args.placed_def)
+        listed_names = read_used(args.used) if args.used else []
     except (LayoutError, OSError, UnicodeDecodeError, ValueError, IndexError) as error:
         items.add("read", False, str(error))
         return items.conclude()
@@ -220,10 +248,23 @@ def main():
               + (f"; missing: {names(missing)}" if missing else "")
               + (f"; spare cells outside any group: {names(stray)}" if stray else ""))
 
+    # spares in use
+    # a listed name must be a gate or flop of a group in both layouts, never a tie cell
+    spares = {item.name: item for members in groups.values() for item in members
+              if masters[item.master].kind not in TIE_KINDS}
+    used = {name for name in listed_names if name in spares and name in placed}
+    if args.used:
+        twice = sorted({name for name in listed_names if listed_names.count(name) > 1})
+        strangers = [name for name in dict.fromkeys(listed_names) if name not in used]
+        items.add("used", not twice and not strangers,
+                  f"{len(used)} spares listed in {args.used}"
+                  + (f"; not a spare gate or flop of both layouts: {names(strangers)}" if strangers else "")
+                  + (f"; listed twice: {names(twice)}" if twice else ""))
+
     empty = []
     barred = []
     for group, members in groups.items():
-        gates = [item for item in members if masters[item.master].kind not in TIE_KINDS]
+        gates = [item for item in members if masters[item.master].kind not in TIE_KINDS and item.name not in used]
         if not gates:
             empty.append(group)
         for item in members:
@@ -233,7 +274,7 @@ def main():
             listed = [pattern for pattern in patterns if fnmatchcase(item.master, pattern)]
             if listed or kind != "CORE" or not ALLOWED.match(item.master):
                 barred.append(f"{item.name} ({item.master}" + (f", listed as {listed[0]})" if listed else ")"))
-    items.add("empty", not empty, f"{len(empty)} groups without a gate or flop" + (f": {names(empty)}" if empty else ""))
+    items.add("empty", not empty, f"{len(empty)} groups without a {'free ' if args.used else ''}gate or flop" + (f": {names(empty)}" if empty else ""))
     cells = sum(len(members) for members in groups.values())
     items.add("cells", not barred, f"{len(barred)} of {cells} spare cells barred or of a kind not allowed"
               + (f": {names(barred)}" if barred else ""))
@@ -252,6 +293,8 @@ def main():
     untied = []
     for members in groups.values():
         for item in members:
+            if item.name in used:
+                continue
             master = masters[item.master]
             for pin, direction in master.directions.items():
                 net = pins.get((item.name, pin))
@@ -265,6 +308,69 @@ def main():
                         untied.append(f"{item.name}/{pin}" + (" open" if net is None else f" on {net}"))
     items.add("outputs", not driven, f"{len(driven)} spare outputs connected" + (f": {names(driven)}" if driven else ""))
     items.add("inputs", not untied, f"{len(untied)} spare inputs not on a tie cell" + (f": {names(untied)}" if untied else ""))
+
+    # a spare in use has every input on a driven net other than a tie net of the groups
+    if args.used:
+        spare_ties = {item.name for members in groups.values() for item in members if item.name not in spares}
+
+        def drives(instance, pin):
+            if instance == "PIN":
+                return ports.get(pin) in ("INPUT", "INOUT")
+            return instance in components and \
+                masters[components[instance].master].directions.get(pin) in ("OUTPUT", "INOUT")
+
+        tied = []
+        floating = []
+        idle = []
+        for name in sorted(used):
+            for pin, direction in masters[spares[name].master].directions.items():
+                net = pins.get((name, pin))
+                joined = [] if net is None else [other for other in nets[net] if other != (name, pin)]
+                if direction == "OUTPUT" and not joined:
+                    idle.append(f"{name}/{pin}")
+                if direction != "INPUT":
+                    continue
+                if net is None:
+                    floating.append(f"{name}/{pin} open")
+                elif any(instance in spare_ties for instance, _ in joined):
+                    tied.append(f"{name}/{pin} on {net}")
+                elif not any(drives(*other) for other in joined):
+                    floating.append(f"{name}/{pin} on {net}, which nothing drives")
+        items.add("used/inputs", not tied and not floating,
+                  f"{len(tied)} inputs of the spares in use on a tie net" + (f": {names(tied)}" if tied else "")
+                  + f", {len(floating)} floating" + (f": {names(floating)}" if floating else "")
+                  + (f"; outputs that drive nothing: {names(idle)}" if idle else ""))
+
+        # the change is metal-only, so every spare keeps its master and place, and those not in use their nets
+        placed_pins = {}
+        for net, joined in placed_nets.items():
+            for instance, pin in joined:
+                placed_pins[(instance, pin)] = net
+        moved = []
+        changed = []
+        for members in groups.values():
+            for item in members:
+                before = placed.get(item.name)
+                if before is None:
+                    moved.append(f"{item.name} not in the placed layout")
+                    continue
+                if before.master != item.master or before.orient != item.orient or before.x is None or item.x is None \
+                        or abs(before.x / placed_dbu - item.x / dbu) > 0.0005 or abs(before.y / placed_dbu - item.y / dbu) > 0.0005:
+                    moved.append(item.name)
+                if item.name in used:
+                    continue
+                for pin, direction in masters[item.master].directions.items():
+                    now = pins.get((item.name, pin))
+                    then = placed_pins.get((item.name, pin))
+                    if direction == "OUTPUT" and item.name not in spare_ties:
+                        now = now if now is not None and len(nets[now]) > 1 else None
+                        then = then if then is not None and len(placed_nets[then]) > 1 else None
+                    if now != then:
+                        changed.append(f"{item.name}/{pin} on {now or 'no net'}, placed on {then or 'no net'}")
+        items.add("places", not moved, f"{len(moved)} spare cells moved or of another master since placement"
+                  + (f": {names(moved)}" if moved else ""))
+        items.add("unlisted", not changed, f"{len(changed)} pins of spares not in use on other nets than at placement"
+                  + (f": {names(changed)}" if changed else ""))
 
     # reach
     # every group is measured from the middle of the box round its cells
@@ -313,12 +419,21 @@ def main():
     lines = [f"spare cells of {args.layout}", "",
              f"groups {len(groups)}, cells {cells}, area {spare_area:.1f} um2 of {cell_area:.1f} um2 ({share:.2%})",
              f"farthest logic cell {worst:.1f} um from a group centre", ""]
+    free = {group: [item for item in members if item.name in spares and item.name not in used]
+            for group, members in groups.items()}
+    if args.used:
+        lines += [f"spares in use from {args.used}: {len(used)}, free {sum(map(len, free.values()))} of {len(spares)} gates and flops", ""]
+        for group in sorted(groups):
+            taken = sorted(item.name for item in groups[group] if item.name in used)
+            lines.append(f"{group}  free {len(free[group]):2} of {len(free[group]) + len(taken):2}"
+                         + (f"  in use: {', '.join(taken)}" if taken else ""))
+        lines.append("")
     for group in sorted(groups):
         gx, gy = centres.get(group, (math.nan, math.nan))
-        lines.append(f"{group}  centre {gx:.3f} {gy:.3f}  {len(groups[group])} cells")
+        lines.append(f"{group}  centre {gx:.3f} {gy:.3f}  {len(groups[group])} cells" + (f", {len(free[group])} free" if args.used else ""))
         for item in sorted(groups[group], key=lambda item: (item.x is None, item.x, item.name)):
             place = "unplaced" if item.x is None else f"{item.x / dbu:.3f} {item.y / dbu:.3f} {item.orient} {item.status}"
-            lines.append(f"  {item.name:32} {item.master:24} {place}")
+            lines.append(f"  {item.name:32} {item.master:24} {place}" + ("  in use" if item.name in used else ""))
     args.report.parent.mkdir(parents=True, exist_ok=True)
     args.report.write_text("\n".join(lines) + "\n")
     print(f"report {args.report}")

@@ -101,6 +101,36 @@ def drop_statements(text, section, unwanted):
     return text[:start] + f"{section} {count} ;\n" + "\n".join(kept) + text[end:]
 
 
+def rewired(text, detach, attach, create):
+    """Take instance pins off their nets, put pins on existing nets and add new nets, in a DEF's NETS section."""
+    start = text.index("\nNETS ") + 1
+    end = text.index("\nEND NETS\n", start)
+    header, body = text[start:end].split("\n", 1)
+    for instance, pin in detach:
+        body, count = re.subn(rf" \( {re.escape(instance)} {re.escape(pin)} \)(?=\s)", "", body, count=1)
+        if not count:
+            raise SystemExit(f"the layout has no net on {instance}/{pin}")
+    for net, joined in attach.items():
+        added = "".join(f"( {instance} {pin} ) " for instance, pin in joined)
+        body, count = re.subn(rf"^(\s*- {re.escape(net)} )", lambda match: match.group(1) + added, body, count=1, flags=re.M)
+        if not count:
+            raise SystemExit(f"the layout has no net {net}")
+    body += "".join(f"\n    - {net} " + " ".join(f"( {instance} {pin} )" for instance, pin in joined) + " + USE SIGNAL ;"
+                    for net, joined in create.items())
+    return text[:start] + f"NETS {int(header.split()[1]) + len(create)} ;\n" + body + text[end:]
+
+
+# a NAND of the group on two logic nets, driving the group's first inverter
+def spare_change(text, group, nets, keep_tied=False):
+    detach = [(f"{group}_nand2_0", "A"), (f"{group}_inv_0", "A")]
+    attach = {nets[0]: [(f"{group}_nand2_0", "A")]}
+    if not keep_tied:
+        detach.append((f"{group}_nand2_0", "B"))
+        attach[nets[1]] = [(f"{group}_nand2_0", "B")]
+    create = {f"{group}_eco_n0": [(f"{group}_nand2_0", "Y"), (f"{group}_inv_0", "A")]}
+    return rewired(text, detach, attach, create)
+
+
 # each fault is a damaged copy of a built view, or a small view written here, so that no layout is kept in the repository
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
@@ -326,14 +356,17 @@ def main():
     final = args.final_def.read_text()
 
     # each damaged copy is as large as the layout, so it is kept only when the check misses it
-    def spare_case(name, final_def, patterns):
-        expect(name, spare_check(final_def), patterns, report)
-        if report[-1][1]:
+    # a case on the built layout itself writes its report beside its list of spares in use
+    def spare_case(name, final_def, patterns, used=None):
+        expect(name, spare_check(final_def, used), patterns, report)
+        if report[-1][1] and final_def != args.final_def:
             final_def.unlink()
 
-    def spare_check(final_def):
+    def spare_check(final_def, used=None):
+        listing = used.with_suffix(".report") if final_def == args.final_def else final_def.with_suffix(".txt")
         return [sys.executable, "scripts/spare_cells.py", "--def", str(final_def), "--placed-def", str(args.layout),
-                "--lef", *args.lef, "--patterns", args.dont_use, "--report", str(final_def.with_suffix(".txt"))]
+                "--lef", *args.lef, "--patterns", args.dont_use, "--report", str(listing)] \
+            + (["--used", str(used)] if used else [])
 
     group = re.search(r"^\s*- (spare_g\d+_\d+)_nand2_0 ", final, re.M).group(1)
     tie_net = re.search(rf"^\s*- ({group}_\S+) \( {group}_tielo L \)", final, re.M).group(1)
@@ -384,6 +417,42 @@ def main():
     (spares / "cut.def").write_text(re.sub(rf"^(\s*- {group}_buf_0) .*$", r"\1", final, count=1, flags=re.M))
     spare_case("spare check on a component cut short", spares / "cut.def",
                [r"^FAIL  spares/read\s+\S+cut.def:\d+: unreadable statement: - \S+_buf_0 - "])
+
+    # spares of a metal-only change: a listed name that is no spare, a spare in use but not listed,
+    # a listed spare with one input left on its tie net and one with an input on no net
+    nets = [match.group(1) for match in re.finditer(r"^\s*- (?!spare_)([\w.]+) \( (?!PIN )\S+ \S+ \) \( \S+ \S+ \)",
+                                                    final[final.index("\nNETS "):], re.M)][:2]
+    used = spares / "used.list"
+    used.write_text(f"# spares in use\n{group}_nand2_0\n{group}_inv_0\n")
+    stranger = spares / "stranger.list"
+    stranger.write_text(f"{group}_nand2_0\n{stray}  # a logic cell\n")
+    spare_case("spare check on a listed name that is no spare", args.final_def,
+               [rf"^FAIL  spares/used\s+1 spares listed in \S+; not a spare gate or flop of both layouts: {re.escape(stray)}$"],
+               used=stranger)
+
+    only_nand = spares / "only_nand.list"
+    only_nand.write_text(f"{group}_nand2_0\n")
+    (spares / "unlisted.def").write_text(spare_change(final, group, nets))
+    spare_case("spare check on a spare in use but not listed", spares / "unlisted.def",
+               [rf"^FAIL  spares/inputs\s+1 spare inputs not on a tie cell: {group}_inv_0/A on {group}_eco_n0$",
+                rf"^FAIL  spares/unlisted\s+1 pins of spares not in use .*: {group}_inv_0/A on {group}_eco_n0, placed on {tie_net}$",
+                r"^PASS  spares/used/inputs "], used=only_nand)
+
+    (spares / "half_tied.def").write_text(spare_change(final, group, nets, keep_tied=True))
+    spare_case("spare check on a listed spare with an input left on its tie net", spares / "half_tied.def",
+               [rf"^FAIL  spares/used/inputs\s+1 inputs of the spares in use on a tie net: {group}_nand2_0/B on {tie_net}, 0 floating"],
+               used=used)
+
+    (spares / "floating.def").write_text(rewired(spare_change(final, group, nets, keep_tied=True), [(f"{group}_nand2_0", "B")], {}, {}))
+    spare_case("spare check on a listed spare with an input on no net", spares / "floating.def",
+               [rf"^FAIL  spares/used/inputs\s+0 inputs .* on a tie net, 1 floating: {group}_nand2_0/B open"], used=used)
+
+    site = re.search(rf"^\s*- {group}_nand2_0 \S+ \+ FIXED \( (\S+) (\S+) \)", final, re.M)
+    shifted = re.sub(rf"^(\s*- {group}_nand2_0 \S+ \+ FIXED )\( \S+ ", lambda match: f"{match.group(1)}( {int(site.group(1)) + 54} ",
+                     spare_change(final, group, nets), count=1, flags=re.M)
+    (spares / "shifted.def").write_text(shifted)
+    spare_case("spare check on a spare in use moved by a site", spares / "shifted.def",
+               [rf"^FAIL  spares/places\s+1 spare cells moved or of another master since placement: {group}_nand2_0$"], used=used)
 
     missed = [name for name, caught, _, _ in report if not caught]
     print(f"{len(report) - len(missed)} passed, {len(missed)} failed")
