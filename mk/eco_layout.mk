@@ -76,3 +76,39 @@ signoff-eco:
 
 signoff-eco-record:
 	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_FULL_THREADS) --record
+
+# a planted wrong connection: the merge of read-data bit 0 takes the address term of bits 2 and 3 in
+# place of the ID select; passes only when the project's equivalence does not prove the layout equal.
+# The checker has ended such runs undecided (exit 2) rather than with a counterexample, which the
+# target prints
+ECO_FAULT_DIR = $(BUILD)/eco1/fault
+
+.PHONY: eco-equivalence-fault
+eco-equivalence-fault: eco-base eco-synth
+	rm -rf $(ECO_FAULT_DIR) && mkdir -p $(ECO_FAULT_DIR)
+	sed '/^aoi21 read_0_n /s/ id_sel_n / addr_23_any /' $(ECO_CHANGE) > $(ECO_FAULT_DIR)/change.txt
+	@! cmp -s $(ECO_CHANGE) $(ECO_FAULT_DIR)/change.txt || { echo "eco-equivalence-fault: nothing planted"; exit 1; }
+	$(PYTHON) scripts/eco_change.py --def $(RESULTS)/6_final.def --change $(ECO_FAULT_DIR)/change.txt \
+	  --tcl $(ECO_FAULT_DIR)/edits.tcl --spares $(ECO_FAULT_DIR)/used_spares.txt --nets $(ECO_FAULT_DIR)/changed_nets.txt \
+	  --report $(ECO_FAULT_DIR)/change_report.txt --registers $(ECO_FAULT_DIR)/registers.txt > /dev/null
+	ECO_BASE_ODB=$(RESULTS)/6_final.odb ECO_EDITS=$(ECO_FAULT_DIR)/edits.tcl ECO_PATCHED_ODB=$(ECO_FAULT_DIR)/patched.odb \
+	  ECO_PATCHED_DEF=$(ECO_FAULT_DIR)/patched.def $(PNR_TOOL) -threads $(PNR_THREADS) -no_init -exit flow/eco_change.tcl \
+	  > $(ECO_FAULT_DIR)/eco_change.log 2>&1
+	@status=0; $(MAKE) --no-print-directory eco-equivalence EQ_LAYOUT=$(abspath $(ECO_FAULT_DIR))/patched.odb \
+	  ECO_SPARES=$(abspath $(ECO_FAULT_DIR))/used_spares.txt ECO_REGISTERS=$(abspath $(ECO_FAULT_DIR))/registers.txt \
+	  > $(ECO_FAULT_DIR)/equivalence.log 2>&1 || status=$$?; \
+	grep -h "Verdict" $(ECO_FAULT_DIR)/equivalence.log | cut -c1-160; \
+	if [ $$status -ne 0 ] && grep -q "Verdict: \(NOT-EQUIVALENT\|INCONCLUSIVE\)" $(ECO_FAULT_DIR)/equivalence.log; then \
+	  echo "eco-equivalence-fault: the layout with the planted connection is not proved equal (exit $$status)"; \
+	else echo "eco-equivalence-fault: the layout with the planted connection passed (exit $$status)"; exit 1; fi
+
+# the changed nets over the cells
+.PHONY: eco-picture
+eco-picture:
+	mkdir -p $(BUILD)/eco1/pictures
+	$(PYTHON) scripts/eco_picture.py --def $(ECO_FINAL_DEF) --nets $(ECO_LAYOUT)/changed_nets.txt \
+	  --output $(BUILD)/eco1/pictures/changed_nets.def
+	QT_QPA_PLATFORM=offscreen LAYOUT_LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" \
+	  LAYOUT_DEF=$(BUILD)/eco1/pictures/changed_nets.def PICTURE=$(BUILD)/eco1/pictures/tce_eco1_changed.png \
+	  openroad -no_init -threads 4 -exit flow/eco_picture.tcl > $(BUILD)/eco1/pictures/picture.log 2>&1
+	@ls -l $(BUILD)/eco1/pictures/tce_eco1_changed.png
