@@ -106,7 +106,7 @@ signoff-record:
 SIGNOFF_STEPS ?= setup synth floorplan place cts route eco final signoff-full check-floorplan check-placed \
   check-routed check-final check-dont-use check-spares equivalence-final scan-shift reset-x views check-views check-abstract \
   check-withdrawn check-faults gate-faults view-faults \
-  eco-rtl eco-bench eco-synth eco-proof eco-proof-fault eco-layout signoff-eco eco-xor eco-spares eco-equivalence-layout \
+  eco-rtl eco-bench eco-synth eco-proof eco-proof-fault eco-layout signoff-eco eco-xor eco-spares eco-equivalence-layout eco-equivalence-fault \
   eco-scan-shift eco-reset-x eco-views eco-check-views eco-check-abstract eco-check-pins eco-faults
 
 signoff:
