@@ -320,7 +320,9 @@ shift clock            ``clk`` at 10 ns (100 MHz), ``test_mode`` at 1
 shift enable           ``scan_en``, high to shift, which also opens every clock gate
 polarity               each flop shifts from the inverted output of the one before it, and
                        the data inverts at each stage
-outside the chains     the ten flops of the five synchronizers and the 41 spare flops
+outside the chains     the ten flops of the five synchronizers and the 41 spare flops; in
+                       revision 2 seven of the spare flops hold REALM_FAULT, so 17 of its
+                       13,860 registers (0.12%) are outside the chains
 =====================  ===================================================================
 
 The order of the flops in each chain is held in the netlist only. No scan
@@ -390,29 +392,45 @@ a logic cell farther than 25 um from every group centre, spare cells above
 Metal-only changes
 ~~~~~~~~~~~~~~~~~~
 
-A change that uses the spare cells alters the signal wiring on V1 to M7
-only. The cells' own layers up to M1, the supply grid and every placement
-stay as built. The change is made on the routed database:
+A change that uses the spare cells alters signal wiring and vias on V1 to M4
+only. The cells' own layers, M1, every layer from V4 up, the supply grid, the
+clock trunk, the pins and every placement stay as built. Revision 2 (release
+1.3) was made this way, and its stage is the pattern for later changes:
 
-1. Take the group nearest the logic to be changed from the list of
-   ``make check-spares``.
-2. Disconnect each input that the new logic uses from the tie net and
-   connect it to its new net. Disconnect the loads from their old driver and
-   connect them to the spare output.
-3. A spare flop takes its ``CLK`` from the nearest leaf net of ``clk``. Its
-   arrival then counts in the skew. Release 1.2 already exceeds the skew
-   budgets of the Tulear-TCE specification, section Clock budgets, so the
-   change must not widen the skew of the built tree.
-4. Rename each spare cell that was taken into use so that its name no longer
-   starts with ``spare_``. The check then counts it as logic.
-5. Destroy the wires of every net that was touched, tie nets included, and
-   route those nets again with incremental global routing and detailed
-   routing, leaving the placement and the fill cells as they are.
+1. ``make eco-base`` rebuilds the release 1.2 database and stops unless its
+   SHA-256 digest equals the one in ``eco/base.sha256``.
+2. The change is written as a small gate netlist in spare kinds
+   (``eco/change.txt``). Its inputs name pins of the design, and a reference
+   may take the nearest buffer or inverter copy of a signal. ``make
+   eco-change`` maps each gate onto a free spare cell, nearest its
+   neighbours, and writes the edits: spare inputs move from the tie net to
+   the new nets, the loads of changed nets move to spare outputs, and each
+   new flop takes its ``CLK`` from the nearest leaf net of ``clk`` that
+   drives only registers. Used spares keep their names. The stage writes
+   the list of used spares, the register that each spare flop holds, and
+   the list of changed nets, whose wires it removes.
+3. ``make eco-layout`` routes the changed nets alone, in a session read from
+   the DEF in which every other net is held as special wiring, on M2 to M4.
+   The held clock wires are widened there by their extra spacing, so that
+   new wires keep the tree's spacing rule from them. The new wiring is
+   spliced into the DEF, which is streamed to GDS, and the database and
+   netlist of the change are read back from that DEF.
+4. ``make eco-spares``, ``make eco-equivalence-layout``, ``make eco-xor``
+   and the sign-off of ``signoff/tce-eco1.toml`` then judge the change. The
+   configuration's ``[frozen]`` table holds the base layers, the pins and
+   their order, the outline and every layer outside V1 to M4 to release 1.2.
 
-``make check-spares``, the project's other checks and the sign-off must
-then pass again, with the equivalence runs against the changed RTL. A group
-whose gates and flop have all been used fails the check as empty, and stays
-open in the pending list with its reason.
+Revision 2 used 80 spare cells of 17 groups. Its GDS differs from release
+1.2 on V1, M2, V2, M3, V3 and M4 only (``make eco-xor``, run r72), so a chip
+that holds release 1.2 masks takes revision 2 with those six masks. The LEF
+pins of revision 2 equal those of release 1.2 (``make eco-check-pins``), and
+the timing models are written from the changed database by ``make
+eco-views``. Revision 2 misses setup at SS by 172.7 ps on paths of the change
+and is not signed off (Tulear-TCE overview, section Release 1.3).
+
+A group whose gates and flop have all been used fails ``make check-spares``
+as empty. With ``USED_SPARES`` the check counts the listed spares as logic
+and fails on a listed spare with an input still on its tie net.
 
 Hand-off views
 --------------

@@ -262,7 +262,8 @@ All registers live in the core domain. Their reset is the core reset.
 =======  =============  ====  ==========================================================
 Address  Name           Type  Contents
 =======  =============  ====  ==========================================================
-0x000    ID             RO    0x54434501
+0x000    ID             RO    0x54434501 in revision 1 (releases 1.0 to 1.2), 0x54434502 in
+                              revision 2 (release 1.3); the low byte is the revision
 0x004    STATUS         RO    [6:0] pending IDs
 0x008    ERROR          W1C   [0] id_reuse, [1] bad_type
 0x010    REALM_EN_LO    RW    enable of realms 31 to 0
@@ -276,10 +277,25 @@ Address  Name           Type  Contents
 0x044    KEY1           WO    key [63:32]
 0x048    KEY2           WO    key [95:64]
 0x04C    KEY3           WO    key [127:96]; a write commits the key
+0x060    REALM_FAULT    W1C,  revision 2 only: [0] FAULT, [13:8] REALM (see below)
+                        RO
 =======  =============  ====  ==========================================================
 
 Other addresses read as zero and ignore writes, and are acknowledged. Write-only
 registers read as zero. All fields reset to zero.
+
+``REALM_FAULT`` exists in revision 2. ``FAULT`` is set when a read, write or
+tag store is accepted whose verdict is 2 (disabled). It is set at the third
+rising edge of ``clk`` after the request's acceptance, the edge at which a write
+or tag store raises ``n_wv_valid``, so a register read performed in the cycle
+after that edge sees it. ``REALM`` holds the realm of the request that set
+``FAULT`` and reads 0 while ``FAULT`` is clear. Later disabled requests leave
+``REALM`` as it is until ``FAULT`` is cleared by a write of 1 to bit 0. A write
+of 0, and writes to bits other than bit 0, change nothing. A set in the same
+cycle as the clearing write wins: ``FAULT`` stays 1 and ``REALM`` takes the new
+request's realm. A request with a bad type or a reused ID is not accepted and
+sets nothing. The core reset clears ``FAULT``. Unused bits read 0. In
+revision 1 the address reads 0 and ignores writes, like any unused address.
 
 ``BASE_LO`` and ``KEY0`` to ``KEY2`` stage their values in the core domain. A
 write to ``KEY3`` commits the staged key with ``KEY3`` as bits [127:96] to the

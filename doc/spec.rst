@@ -218,6 +218,23 @@ acknowledge has fallen. After a register-port reset the register port raises no
 new request until the synchronized busy and acknowledge levels are both low, and
 it never acknowledges a command that was issued before the reset.
 
+Revision 2
+----------
+
+Revision 2 (release 1.3) adds the ``REALM_FAULT`` register of the interface
+description and reads 0x54434502 as its ID. It is the same design as revision 1
+in every other respect, and it was made in metal on the release 1.2 layout, so
+its RTL is kept as a patch (``eco/rtl.patch``) applied to a copy of ``rtl/``.
+``tce_check`` drives two more outputs, ``disabled_seen`` (a lookup ends in
+stage 2 with the disabled verdict, ``s2_done`` and ``s2_disabled``) and
+``disabled_realm`` (``s2_realm``), which ``tce_cache`` and the top carry to
+``tce_regs``. There the flag and its realm are seven flops on the free-running
+clock, like the error flags, with a synchronous clear by the core reset on the
+flag only. The realm needs no reset, because it is read only while the flag is
+set. The flag is set on ``disabled_seen``, kept until a write of 1 to bit 0
+while no set comes in the same cycle, and the realm loads on ``disabled_seen``
+while the flag is clear or being cleared.
+
 Internal signals between the clusters
 -------------------------------------
 
@@ -289,6 +306,8 @@ err_bad_type       1      pulse, from ``tce_cache``
 key_we             1      pulse; write the key, to ``tce_tweak``
 key_wr_realm       6      its realm
 key_wr_data        128    the key
+disabled_seen      1      revision 2: a lookup ended with the disabled verdict, from ``tce_cache``
+disabled_realm     6      revision 2: its realm
 =================  =====  ====================================================================
 
 ``tce_cache`` also has the ``n_req``, ``n_wv``, ``s_mreq`` and ``s_mwd`` ports and

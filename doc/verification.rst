@@ -316,3 +316,68 @@ power by group beside the last whole run's. It stops on a missing report,
 figure or group, on groups that do not add up to the total, and on runs of
 different layouts, constraints or bench.
 
+
+Revision 2
+----------
+
+The testbench of revision 2 is the release 1.2 testbench with
+``eco/tb.patch`` applied to a copy (``make eco-bench``). The expected ID
+comes from the define ``TCE_ID`` of the variant's design description, and
+no existing test changes. The twelve runs stay, and the new tests run inside
+them:
+
+==============  ==========================================================================
+Run             REALM_FAULT tests
+==============  ==========================================================================
+regs            a set by a read, a write and a tag store in a disabled realm; no set by
+                enabled realms, a bad type or a reused ID; REALM held from the first
+                request while later ones arrive; writes of 0 and of other bits change
+                nothing, a write of 1 clears; a clear one cycle before, in the same cycle
+                as and after a set, the same-cycle case keeping FAULT and taking the new
+                realm; unused bits read 0 under all-ones write data; ID 0x54434502
+core_reset      the core reset in mid-traffic clears FAULT, also in the cycle after a
+                disabled request was accepted
+workload,       a background reader compares REALM_FAULT with the bench's model while
+random          traffic runs, and the random runs also clear it
+==============  ==========================================================================
+
+FAULT is set at the third rising edge of ``clk`` after acceptance, and the
+bench checks that edge exactly. With traffic running the model accepts any
+realm that may have been disabled at the time, so the workload and random
+runs check a superset there.
+
+The survivors of release 1.2 that change the function got tests: the PLRU
+bit of every set (tagstore run, through the dirty victim's write-back), and
+the ``target_busy`` term of a list's ``head_write`` (miss run, a read and a
+joining write on each fill slot and the retry list). The pending table's
+write-clock enable stuck open changes only power, so the bench bounds the
+pulses of that gated clock by the lookups and key commits of a window, and
+the mutant fails it. Three mutants survive the revision 2 bench and stay
+listed, each passing all twelve runs when applied by hand: ``s0_kept`` stuck
+at 0 changes ``n_wv_verdict`` only while ``n_wv_valid`` is low (a disabled
+request never misses, so it is never replayed); the flush compare of
+``switch_base`` stuck at 1 changes nothing because ``flush_done`` pulses only
+in the flush state; and ``flush_req`` inverted in ``flush_start`` changes only
+the gate's power because the flush line is already 0 while the flush machine
+is idle. The sign-off mutation check of ``tce-eco1`` caught 29 of 30 and 18
+of 20 (run r73), coverage is 100% of 1,010 lines and 459 branches, and a
+draw with another seed left 8 survivors in logic outside the change that
+were not analysed.
+
+``make eco-proof`` proves, in both directions, that the revision 2 RTL equals
+the release 1.2 RTL once the read data of addresses 0x000 and 0x060 is masked
+to 0 in copies of both. The checker compares free registers, not register by
+register, because the variant's seven new registers have no partner, and
+``scan_en`` and ``test_mode`` are left free. ``make eco-proof-fault`` swaps
+the two ERROR flags in the read of a copy and must end NOT-EQUIVALENT in both
+directions, and does.
+
+``make eco-equivalence-layout`` proves the changed database against the
+revision 2 RTL, with the used spare cells kept and the spare flops named after
+the registers that they hold (EQUIVALENT, run r73). ``make
+eco-equivalence-fault`` plants a wrong connection in the read merge of bit 0
+and requires the proof to fail; the checker ends that run undecided
+(INCONCLUSIVE) after 13 to 15 minutes rather than with a counterexample.
+``make check-spares`` with ``USED_SPARES`` counts the listed spares as logic
+and fails on a listed spare with an input on its tie net or floating, and on
+an unlisted spare that changed; five bad inputs are in ``make check-faults``.
