@@ -134,6 +134,31 @@ r57    be1631f     further DRC draws on the r51    DRC                          
                    of 370 windows covered
 r58    be1631f     make signoff from a fresh       sign-off      +2.3     0.0      +8.6     39        0     84,127   11,982
                    clone: PASS, 25 of 25 steps
+r59    work tree   revision 2 in spares: nearest   sign-off      -817.5   -8,139   +4.1               0     84,127   11,982
+                   spare per gate, M2 and M3
+r60    work tree   routed on M2 to M4: refused by  route
+                   the splice (clock spacing)
+r61    work tree   weighted mapping, buffered      sign-off      -290.0   -2,624   -5.1               0     84,127   11,982
+                   strobe legs
+r62    work tree   balanced decode tree            sign-off      -223.7   -1,502   -3.4               0     84,127   11,982
+r63    work tree   register map's own terms        sign-off      -129.0   -583     -0.7               0     84,127   11,982
+r64    work tree   decode from the registers       sign-off      -173.0   -1,096   +0.4               0     84,127   11,982
+r65    work tree   leaves that drive registers     sign-off      -173.0   -1,026   +6.7               0     84,127   11,982
+                   only
+r66    work tree   decode pinned                   sign-off      -270.5   -1,479   +6.5               0     84,127   11,982
+r67    work tree   wire weights: stopped, route    route
+                   sent to another folder
+r68    work tree   REALM bits east, annealing      sign-off      -166.2   -1,296   +8.6               0     84,127   11,982
+r69    work tree   copies charged by depth,        sign-off      -226.7   -1,412   +8.6               0     84,127   11,982
+                   weights 8 and 6
+r70    work tree   make signoff-eco: FAIL (slack,  sign-off      -264.4   -1,722   +8.6               0     84,127   11,982
+                   frozen list, record)
+r71    work tree   r69 with the frozen list        sign-off      -226.7   -1,412   +8.6               0     84,127   11,982
+                   corrected
+r72    cbdd3ee     weights 4, copies charged by    sign-off      -172.7   -878     +8.6               0     84,127   11,982
+                   depth: release 1.3 layout
+r73    cbdd3ee     make signoff-eco-record on      sign-off      -172.7   -878     +8.6               0     84,127   11,982
+                   r72: OPEN (slack, electrical)
 =====  ==========  ==============================  ============  =======  =======  =======  ========  ====  =======  ========
 
 Runs r05 and r06 are timed with propagated clocks after the tree and repair,
@@ -173,3 +198,9 @@ global-route pass; those of r49 to r51 are the flow's final report with the
 overflow after the repairs. The skew named in a row is the flow's figure at
 SS after the tree.
 
+Release 1.3 has its change trials and whole runs in ``r59_r73_release13``.
+Runs r59 to r73 are runs of the sign-off command on the changed layout of
+``tce-eco1``: r70 and r73 whole, the others its slack, electrical and, from
+r71, frozen checks. Their overflow is blank because the change routes
+without global-route overflow figures of its own, and their cells and area
+are the release 1.2 layout's, which the change keeps.

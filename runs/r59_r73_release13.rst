@@ -154,13 +154,24 @@ mutants all, control                   28 of 30, 16 of    29 of 30, 18 of    85%
 coverage, lines and branches           100%, 100%         100%, 100%         at least 90%
 =====================================  =================  =================  ==================
 
-The release 1.2 worst setup path (``s_mrd_id[0]`` into the line-buffer gate
-of the fill unit) read +2.34 ps in the release 1.2 layout and -0.82 ps in the
-changed one with the same timing script outside the sign-off command: its
-input budget is set against the flop nearest the mean clock arrival, and the
-seven new flops and the rerouted leaves moved that reference. The sign-off
-run does not list it among its misses, and the two readings were not
-reconciled. The target of 1 ps is missed on this reading.
+A timing probe outside the repository (OpenSTA on the sign-off command's
+own databases and parasitics of a slack run of ``tce`` and of r73) read the
+release 1.2 worst setup path (``s_mrd_id[0]`` into the line-buffer gate of
+the fill unit) at +2.34 ps in release 1.2, as the sign-off command does, and
+at -0.82 ps in the changed layout: its input budget is set against the flop
+nearest the mean clock arrival, and the new flops and the rerouted leaves
+moved that reference. The sign-off run does not list it among its misses,
+and the two readings were not reconciled. The worst path of the CDC group
+moved from +515.4 to +513.5 ps, through the new load on
+``command_wdata[0]``. The target of 1 ps is missed on both.
+
+The same probe compared the clock arrival at every register at SS. Outside
+the five touched leaves, 5,489 of 14,108 sinks moved by more than 0.1 ps and
+455 by more than 0.5 ps, by 1.5 ps at most, all later; the 52 sinks of the
+touched leaves moved by 1.6 to 11.8 ps. The unchanged leaves keep their
+wiring byte for byte, which points to the capacitance of new wires beside
+the tree in the extraction; the cause was not traced further. The target of
+unchanged arrivals is missed.
 
 The project's own steps on the r72 layout:
 
@@ -191,11 +202,12 @@ What failed or went unchecked
 * Setup at SS misses by 172.7 ps on 16 endpoints, and two spare pins exceed
   the slew limit by 1.3 and 4.4 ps (``tce-eco1:slack``,
   ``tce-eco1:electrical``).
-* The release 1.2 worst setup path reads 3.2 ps worse by the project's own
-  timing script, above the 1 ps target; the sign-off command does not report
-  it as a miss.
-* Clock arrivals of the sinks outside the touched leaves were not compared
-  sink by sink; the held wiring keeps those leaves' nets byte for byte.
+* The release 1.2 worst setup path reads 3.2 ps worse by the timing probe,
+  and the CDC group's worst path 1.9 ps worse, above the 1 ps target; the
+  sign-off command does not report the first as a miss.
+* Clock arrivals outside the touched leaves moved by up to 1.5 ps (455
+  sinks by more than 0.5 ps). The probe that measured this and the path
+  above is not a committed check.
 * The project's equivalence leaves a planted wrong connection undecided
   rather than disproved, after 13 to 15 minutes.
 * ``make signoff`` from a clean checkout was not run for release 1.3; the
