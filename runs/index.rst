@@ -159,6 +159,8 @@ r72    cbdd3ee     weights 4, copies charged by    sign-off      -172.7   -878  
                    depth: release 1.3 layout
 r73    cbdd3ee     make signoff-eco-record on      sign-off      -172.7   -878     +8.6               0     84,127   11,982
                    r72: OPEN (slack, electrical)
+r74    22ce118     CI script on a fresh clone:     CI                                                 0     84,127   11,982
+                   32 of 32 steps, same databases
 =====  ==========  ==============================  ============  =======  =======  =======  ========  ====  =======  ========
 
 Runs r05 and r06 are timed with propagated clocks after the tree and repair,
@@ -198,7 +200,7 @@ global-route pass; those of r49 to r51 are the flow's final report with the
 overflow after the repairs. The skew named in a row is the flow's figure at
 SS after the tree.
 
-Release 1.3 has its change trials and whole runs in ``r59_r73_release13``.
+Release 1.3 has its change trials and whole runs in ``r59_r75_release13``.
 Runs r59 to r73 are runs of the sign-off command on the changed layout of
 ``tce-eco1``: r70 and r73 whole, the others its slack, electrical and, from
 r71, frozen checks. Their overflow is blank because the change routes

@@ -1,4 +1,4 @@
-Runs r59 to r73: release 1.3, revision 2 in metal
+Runs r59 to r75: release 1.3, revision 2 in metal
 ===================================================
 
 Release 1.3 adds the ``REALM_FAULT`` register and reads revision 2 in the ID
@@ -196,6 +196,22 @@ make eco-check-pins            1,292 pins equal to release 1.2's
 make eco-faults                the splice and XOR refuse their bad inputs
 =============================  =========================================================
 
+CI
+--
+
+The CI script passed 32 of 32 steps in 24 minutes on a fresh clone of commit
+22ce118 with an empty HOME (run r74). Its flow rebuilt the release 1.2
+database with the SHA-256 digest ab5378f7..., so ``make eco-base`` let the
+change go on, and the change gave the r72 DEF byte for byte.
+
+::
+
+    ci: signoff-eco-front     70 s  passed
+    ci: eco-layout           45 s  passed
+    ci: eco-spares            6 s  passed
+    ci: eco-equivalence-layout     41 s  passed
+    32 passed, 0 failed
+
 What failed or went unchecked
 -----------------------------
 
@@ -210,9 +226,9 @@ What failed or went unchecked
   above is not a committed check.
 * The project's equivalence leaves a planted wrong connection undecided
   rather than disproved, after 13 to 15 minutes.
-* ``make signoff`` from a clean checkout was not run for release 1.3; the
-  base database was rebuilt from this checkout's stage keys, whose files are
-  unchanged since release 1.2.
+* ``make signoff`` from a clean checkout was started on the CI clone after
+  r74 (run r75) and is reported in the closing figures only if it ended
+  before this record was written.
 * Seven new flops are outside the scan chains (spare flops have no scan), so
   17 of the 13,860 registers (0.12%) are outside the chains.
 * The splice reports clock-rule margins of -18 nm on M3 for new shapes
