@@ -37,6 +37,16 @@ violation in the router, on the changed nets or in the read-back of the
 final DEF. Every other net, the components, the pins and the special nets of
 the DEF are byte for byte those of release 1.2.
 
+Hold and slew fixes were made in spare cells and by placement alone. The
+disabled-verdict strobe crosses the 190 um from the lookup's last stage to
+the register map through three spare buffers. Each REALM bit reaches the
+read-data merge through a spare buffer, which with the register leaves of
+the new flops (340 to 360 ps at SS) keeps hold into the gated read-data
+register at +8.6 ps or more (r65 to r72; r61 to r63 missed hold by up to
+5.1 ps into ``core_rdata[9]`` and ``[8]`` from flops on earlier leaves).
+Loads were split over copies of the load enable (three) and of the FAULT
+read term (two). Two slew misses of 1.3 and 4.4 ps remain.
+
 Frozen figures and masks
 ------------------------
 
