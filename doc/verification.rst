@@ -376,8 +376,9 @@ directions, and does.
 revision 2 RTL, with the used spare cells kept and the spare flops named after
 the registers that they hold (EQUIVALENT, run r73). ``make
 eco-equivalence-fault`` plants a wrong connection in the read merge of bit 0
-and requires the proof to fail; the checker ends that run undecided
-(INCONCLUSIVE) after 13 to 15 minutes rather than with a counterexample.
+and requires the proof to fail. It ended NOT-EQUIVALENT in 201 s in run r75,
+and undecided (INCONCLUSIVE) after 13 to 15 minutes twice on a loaded
+machine, so the target accepts either verdict but a proof.
 ``make check-spares`` with ``USED_SPARES`` counts the listed spares as logic
 and fails on a listed spare with an input on its tie net or floating, and on
 an unlisted spare that changed; five bad inputs are in ``make check-faults``.

@@ -161,6 +161,9 @@ r73    cbdd3ee     make signoff-eco-record on      sign-off      -172.7   -878  
                    r72: OPEN (slack, electrical)
 r74    22ce118     CI script on a fresh clone:     CI                                                 0     84,127   11,982
                    32 of 32 steps, same databases
+r75    2de1650     make signoff on that clone: 43  sign-off      -172.7   -878     +8.6               0     84,127   11,982
+                   of 43 steps, tce PASS,
+                   tce-eco1 OPEN
 =====  ==========  ==============================  ============  =======  =======  =======  ========  ====  =======  ========
 
 Runs r05 and r06 are timed with propagated clocks after the tree and repair,

@@ -193,8 +193,8 @@ make eco-spares                13 passed; 80 spares listed, every input off its 
                                net, 0 groups empty
 make eco-equivalence-layout    EQUIVALENT against the variant RTL, in 29 s
 make eco-equivalence-fault     a wrong connection planted in the read merge of bit 0:
-                               not proved (INCONCLUSIVE after 811 s, exit 2); the
-                               checker gave no counterexample
+                               not proved (INCONCLUSIVE after 811 s on a loaded
+                               machine; NOT-EQUIVALENT in 201 s in r75)
 make eco-proof                 EQUIVALENT both ways, with the reads of 0x000 and 0x060
                                masked
 make eco-xor                   6 of 45 layers differ: V1, M2, V2, M3, V3, M4
@@ -222,6 +222,28 @@ change go on, and the change gave the r72 DEF byte for byte.
     ci: eco-equivalence-layout     41 s  passed
     32 passed, 0 failed
 
+Whole run from a clean checkout
+-------------------------------
+
+``make signoff`` on the CI clone, pulled to commit 2de1650 (run r75), passed
+43 of 43 steps in 70 minutes. ``tce`` gave SIGNOFF PASS (28 passed, record
+17 of 17), so the split of the sign-off configuration and the register-file
+model's new counter leave release 1.2's sign-off as it was. ``tce-eco1`` gave
+SIGNOFF OPEN with the figures of r73 (27 passed, record 17 of 17; slack and
+electrical open). The changed database has the digest of r73 (0b5a857c...),
+and the manifest of its views names commit 2de1650. ``make
+eco-equivalence-fault`` ended NOT-EQUIVALENT there in 201 s; the same case
+had ended undecided after 811 s while other runs loaded the machine.
+
+::
+
+    ci: signoff-full       1364 s  passed
+    ci: eco-proof-fault     248 s  passed
+    ci: signoff-eco        1373 s  passed
+    ci: eco-equivalence-fault    201 s  passed
+    ci: eco-check-pins        0 s  passed
+    43 passed, 0 failed
+
 What failed or went unchecked
 -----------------------------
 
@@ -234,11 +256,9 @@ What failed or went unchecked
 * Clock arrivals outside the touched leaves moved by up to 1.5 ps (455
   sinks by more than 0.5 ps). The probe that measured this and the path
   above is not a committed check.
-* The project's equivalence leaves a planted wrong connection undecided
-  rather than disproved, after 13 to 15 minutes.
-* ``make signoff`` from a clean checkout was started on the CI clone after
-  r74 (run r75) and is reported in the closing figures only if it ended
-  before this record was written.
+* The project's equivalence left a planted wrong connection undecided after
+  13 to 15 minutes twice on a loaded machine, and disproved it in 201 s in
+  r75; its time budget decides which.
 * Seven new flops are outside the scan chains (spare flops have no scan), so
   17 of the 13,860 registers (0.12%) are outside the chains.
 * The splice reports clock-rule margins of -18 nm on M3 for new shapes
