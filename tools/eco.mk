@@ -38,7 +38,7 @@ define eco_proof_run
 	@$(eco_proof_ref) --findings $(1)/base.findings -o $(1)/in/base.v \
 	  $(patsubst rtl/%,$(1)/base/rtl/%,$(RTL_SOURCES)) > $(1)/base.log 2>&1 || { tail -5 $(1)/base.log; exit 1; }
 	@$(eco_proof_ref) --findings $(1)/variant.findings -o $(1)/in/variant.v \
-	  $(patsubst $(ECO_DIR)/rtl/%,$(1)/variant/rtl/%,$(ECO_SOURCES)) > $(1)/variant.log 2>&1 || \
+	  $(patsubst $(ECO_DIR)/rtl/%,$(1)/variant/rtl/%,$(ECO_REFERENCE_SOURCES)) > $(1)/variant.log 2>&1 || \
 	  { tail -5 $(1)/variant.log; exit 1; }
 	@$(call eco_proof_gates,$(1),base) & base=$$!; $(call eco_proof_gates,$(1),variant) & variant=$$!; \
 	wait $$base && wait $$variant || { tail -5 $(1)/base_gates.log $(1)/variant_gates.log; exit 1; }
