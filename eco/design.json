@@ -1,27 +1,27 @@
 {
   "top": "tce",
   "files": [
-    "build/eco1/rtl/tce_aes_pkg.sv",
-    "build/eco1/rtl/tce.sv",
-    "build/eco1/rtl/tce_cache.sv",
-    "build/eco1/rtl/tce_check.sv",
-    "build/eco1/rtl/tce_clock_gate.sv",
-    "build/eco1/rtl/tce_clock_mux.sv",
-    "build/eco1/rtl/tce_ingress.sv",
-    "build/eco1/rtl/tce_mem_port.sv",
-    "build/eco1/rtl/tce_pending.sv",
-    "build/eco1/rtl/tce_regs.sv",
-    "build/eco1/rtl/tce_reset_sync.sv",
-    "build/eco1/rtl/tce_return.sv",
-    "build/eco1/rtl/tce_rf_64x64.sv",
-    "build/eco1/rtl/tce_round_unit.sv",
-    "build/eco1/rtl/tce_sram_256x64.sv",
-    "build/eco1/rtl/tce_sram_64x256.sv",
-    "build/eco1/rtl/tce_sram_64x28.sv",
-    "build/eco1/rtl/tce_sync.sv",
-    "build/eco1/rtl/tce_tag_fill.sv",
-    "build/eco1/rtl/tce_tag_lookup.sv",
-    "build/eco1/rtl/tce_tweak.sv"
+    "build/eco1/predecode/rtl/tce_aes_pkg.sv",
+    "build/eco1/predecode/rtl/tce.sv",
+    "build/eco1/predecode/rtl/tce_cache.sv",
+    "build/eco1/predecode/rtl/tce_check.sv",
+    "build/eco1/predecode/rtl/tce_clock_gate.sv",
+    "build/eco1/predecode/rtl/tce_clock_mux.sv",
+    "build/eco1/predecode/rtl/tce_ingress.sv",
+    "build/eco1/predecode/rtl/tce_mem_port.sv",
+    "build/eco1/predecode/rtl/tce_pending.sv",
+    "build/eco1/predecode/rtl/tce_regs.sv",
+    "build/eco1/predecode/rtl/tce_reset_sync.sv",
+    "build/eco1/predecode/rtl/tce_return.sv",
+    "build/eco1/predecode/rtl/tce_rf_64x64.sv",
+    "build/eco1/predecode/rtl/tce_round_unit.sv",
+    "build/eco1/predecode/rtl/tce_sram_256x64.sv",
+    "build/eco1/predecode/rtl/tce_sram_64x256.sv",
+    "build/eco1/predecode/rtl/tce_sram_64x28.sv",
+    "build/eco1/predecode/rtl/tce_sync.sv",
+    "build/eco1/predecode/rtl/tce_tag_fill.sv",
+    "build/eco1/predecode/rtl/tce_tag_lookup.sv",
+    "build/eco1/predecode/rtl/tce_tweak.sv"
   ],
   "inc": [],
   "clocks": [

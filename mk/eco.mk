@@ -2,8 +2,15 @@
 ECO_DIR       ?= $(BUILD)/eco1
 ECO_PATCH     ?= eco/rtl.patch
 ECO_SYNTH_DIR  = $(ECO_DIR)/synth
-ECO_SOURCES    = $(shell cat $(ECO_DIR)/rtl.f 2>/dev/null)
-ECO_RTL_KEY    = $(call hash_of,$(sort $(wildcard rtl/*)) $(ECO_PATCH),$(sort $(wildcard rtl/*)))
+ECO_RTL_KEY    = $(call hash_of,$(sort $(wildcard rtl/*)) $(ECO_PATCH) $(ECO_PREDECODE_PATCH),$(sort $(wildcard rtl/*)))
+
+# release 1.4 variant: the release 1.3 variant rewritten in the form of the change, with the command
+# compared at the latch edge; it is what the change is synthesized from and proved against, and the
+# release 1.3 variant stays the functional reference
+ECO_PREDECODE_PATCH ?= eco/predecode.patch
+ECO_PREDECODE_DIR    = $(ECO_DIR)/predecode
+ECO_REFERENCE_SOURCES = $(shell cat $(ECO_DIR)/rtl.f 2>/dev/null)
+ECO_SOURCES    = $(shell cat $(ECO_PREDECODE_DIR)/rtl.f 2>/dev/null)
 
 include tools/eco.mk
 
@@ -14,7 +21,8 @@ include tools/eco.mk
 # this exact tree
 # the stamp is dropped when the copy no longer matches what the last run wrote, so that an edit
 # under build/ cannot reach synthesis or the proof
-ECO_RTL_DIGEST = cat $(ECO_DIR)/rtl.f $$(cat $(ECO_DIR)/rtl.f) 2>/dev/null | sha256sum
+ECO_RTL_DIGEST = cat $(ECO_DIR)/rtl.f $$(cat $(ECO_DIR)/rtl.f) $(ECO_PREDECODE_DIR)/rtl.f \
+  $$(cat $(ECO_PREDECODE_DIR)/rtl.f) 2>/dev/null | sha256sum
 
 eco-rtl:
 	@if [ "$$($(ECO_RTL_DIGEST))" != "$$(cat $(ECO_DIR)/stamps/rtl.copy 2>/dev/null)" ]; then \
@@ -26,10 +34,19 @@ eco-rtl:
 	  test -z "$$(find $(ECO_DIR)/rtl -name '*.rej' -o -name '*.orig')" && \
 	  { ls $(ECO_DIR)/rtl/*.sv | LC_ALL=C sort | grep '_pkg\.sv$$'; \
 	    ls $(ECO_DIR)/rtl/*.sv | LC_ALL=C sort | grep -v '_pkg\.sv$$'; } > $(ECO_DIR)/rtl.f && \
+	  rm -rf $(ECO_PREDECODE_DIR) && mkdir -p $(ECO_PREDECODE_DIR) && cp -r $(ECO_DIR)/rtl $(ECO_PREDECODE_DIR)/rtl && \
+	  patch -d $(ECO_PREDECODE_DIR) -p1 --batch --fuzz=0 --no-backup-if-mismatch < $(ECO_PREDECODE_PATCH) \
+	    > $(ECO_DIR)/predecode_patch.log 2>&1 && \
+	  ! grep -i "offset\|fuzz\|fail\|reject\|ignor" $(ECO_DIR)/predecode_patch.log && \
+	  test -z "$$(find $(ECO_PREDECODE_DIR)/rtl -name '*.rej' -o -name '*.orig')" && \
+	  sed 's|^$(ECO_DIR)/rtl/|$(ECO_PREDECODE_DIR)/rtl/|' $(ECO_DIR)/rtl.f > $(ECO_PREDECODE_DIR)/rtl.f && \
 	  $(ECO_RTL_DIGEST) > $(ECO_DIR)/stamps/rtl.copy || \
-	  { cat $(ECO_DIR)/rtl_patch.log; echo "eco-rtl: $(ECO_PATCH) does not apply cleanly"; exit 1; })
+	  { cat $(ECO_DIR)/rtl_patch.log $(ECO_DIR)/predecode_patch.log 2>/dev/null; \
+	    echo "eco-rtl: $(ECO_PATCH) or $(ECO_PREDECODE_PATCH) does not apply cleanly"; exit 1; })
 	@echo "eco-rtl: $$(grep -c . $(ECO_DIR)/rtl.f) sources in $(ECO_DIR)/rtl.f, \
 	$$(diff -r rtl $(ECO_DIR)/rtl | grep -c '^[<>]') lines differ from rtl/"
+	@echo "eco-rtl: $$(grep -c . $(ECO_PREDECODE_DIR)/rtl.f) sources in $(ECO_PREDECODE_DIR)/rtl.f, \
+	$$(diff -r $(ECO_DIR)/rtl $(ECO_PREDECODE_DIR)/rtl | grep -c '^[<>]') lines differ from the release 1.3 variant"
 
 # variant synthesis, with the base settings and its own folder and stamp
 eco-synth: eco-rtl
