@@ -20,3 +20,6 @@ unit:
 GATE_SIM_THREADS = 3
 GATE_SIM_ARGS    = sim -nospecify --threads $(GATE_SIM_THREADS) --seed 1
 GATE_SIM_TOP     = --top
+
+# the variant bench, one run a call
+ECO_BENCH_SIM = $(SIM_TOOL) sim --threads $(SIM_THREADS) --timescale 1ns/1ps --top tce_tb --seed 1
