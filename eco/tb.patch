@@ -58,10 +58,9 @@ diff -ru a/tb/tce_tb.sv b/tb/tce_tb.sv
    localparam logic [11:0] REG_KEY1 = 12'h044;
    localparam logic [11:0] REG_KEY2 = 12'h048;
    localparam logic [11:0] REG_KEY3 = 12'h04c;
--
--  localparam logic [31:0] ID_VALUE = 32'h54434501;
 +  localparam logic [11:0] REG_REALM_FAULT = 12'h060;
-+
+ 
+-  localparam logic [31:0] ID_VALUE = 32'h54434501;
 +  // the revision under test sets the ID it must read through the design description
 +`ifdef TCE_ID
 +  localparam logic [31:0] ID_VALUE = `TCE_ID;
@@ -288,7 +287,7 @@ diff -ru a/tb/tce_tb.sv b/tb/tce_tb.sv
      activity_marked = 1'b1;
    endfunction
  
-@@ -2875,6 +3035,313 @@
+@@ -2875,6 +3035,366 @@
      flush_check();
    endtask
  
@@ -504,6 +503,59 @@ diff -ru a/tb/tce_tb.sv b/tb/tce_tb.sv
 +    wait_idle();
 +  endtask
 +
++  // An access is taken at the first reg_clk edge after reg_req rises and crosses the two-flop
++  // synchronizer of the core, so the core latches it at the third clk edge behind that reg_clk edge.
++  // The core reset is raised just before that edge and held for eight cycles, and the access is
++  // performed again once the reset has ended.
++  task automatic reset_on_latch(input bit write, input logic [11:0] address, input logic [31:0] data,
++                                output logic [31:0] rdata);
++    realtime port_edge;
++    realtime latch_edge;
++    bit done;
++    repeat (2) @(posedge reg_clk);
++    fork
++      host(write, address, data, rdata, done);
++      begin
++        @(posedge reg_req);
++        port_edge = reg_rise_time + reg_period_ns;
++        latch_edge = clk_rise_time;
++        while (latch_edge < port_edge)
++          latch_edge += clk_period_ns;
++        latch_edge += 2 * clk_period_ns;
++        #(latch_edge - 0.3 - $realtime);
++        rst_n = 1'b0;
++        repeat (8) @(posedge clk);
++        #(drive_ns / 2.0);
++        rst_n = 1'b1;
++      end
++    join
++    if (!done)
++      fail($sformatf("register access to %03h crossed by a core reset did not complete", address));
++  endtask
++
++  // A core reset on the latch edge of an access to ID or REALM_FAULT leaves FAULT clear and the ID
++  // readable, with FAULT set beforehand by a request in realm 20, which no key enables. The predecoded
++  // flops that the reset must clear are watched by the checker bound into the register block.
++  task automatic test_reset_latch();
++    bit writes [4];
++    logic [11:0] addresses [4];
++    logic [31:0] rdata;
++    writes = '{1'b0, 1'b1, 1'b0, 1'b1};
++    addresses = '{REG_ID, REG_ID, REG_REALM_FAULT, REG_REALM_FAULT};
++    foreach (addresses[i]) begin
++      fault_clear();
++      send(READ, line_of(hot_regions[i], i), 20, -1, 0);
++      wait_idle();
++      fault_expect(1'b1, 20);
++      reset_on_latch(writes[i], addresses[i], writes[i] ? 32'h0000_0001 : '1, rdata);
++      wait_idle();
++      if (!writes[i] && rdata !== (addresses[i] == REG_ID ? ID_VALUE : 32'd0))
++        fail($sformatf("read of %03h crossed by a core reset on its latch edge gives %08h", addresses[i], rdata));
++      reg_check(REG_ID, ID_VALUE);
++      fault_expect(1'b0, 0);
++    end
++  endtask
++
 +  // List heads and their write flags. In each round a read misses into each of the four fill slots
 +  // and a write to the same tag line joins its list, and a fifth read and write go to the retry list
 +  // together. A head whose flag followed the write that joined would take a write-queue credit for
@@ -602,7 +654,7 @@ diff -ru a/tb/tce_tb.sv b/tb/tce_tb.sv
    // end of run
  
    task automatic check_windows();
-@@ -2911,6 +3378,7 @@
+@@ -2911,6 +3431,7 @@
    task automatic finish_run();
      g_left = 0;
      wait_idle();
@@ -610,7 +662,7 @@ diff -ru a/tb/tce_tb.sv b/tb/tce_tb.sv
      while (cycle - last_progress_cycle < 8)
        @(posedge clk);
      #(drive_ns);
-@@ -2968,6 +3436,10 @@
+@@ -2968,6 +3489,10 @@
  
    int seed = 1;
  
@@ -621,7 +673,7 @@ diff -ru a/tb/tce_tb.sv b/tb/tce_tb.sv
    initial begin
      for (int id = 0; id < 64; id++) begin
        p_busy[id] = 1'b0;
-@@ -3008,17 +3480,47 @@
+@@ -3008,17 +3533,48 @@
      wait_cycles(4);
  
      case (test_name)
@@ -659,6 +711,7 @@ diff -ru a/tb/tce_tb.sv b/tb/tce_tb.sv
 +      "core_reset": begin
 +        test_core_reset();
 +        test_fault_reset();
++        test_reset_latch();
 +      end
        "reg_reset": test_reg_reset();
 -      "random": test_random();
@@ -675,3 +728,70 @@ diff -ru a/tb/tce_tb.sv b/tb/tce_tb.sv
        default: fail($sformatf("unknown test %s", test_name));
      endcase
      finish_run();
+@@ -3033,3 +3589,66 @@
+     end
+ 
+ endmodule
++
++`ifdef TCE_PREDECODE
++// Each predecoded flop of the register block must equal its compare of the command registers in the
++// execute cycle and be clear in every other cycle. The flops and the command registers load at the
++// rising edge of clk, so they are compared at the falling edge, from the first edge of the core reset
++// on. The checker is bound into the block by module name, so a netlist without the block leaves it out.
++module tce_regs_predecode_check (
++  input logic        clk,
++  input logic        rst_n,
++  input logic [2:0]  core_state,
++  input logic        command_write,
++  input logic [9:0]  command_addr,
++  input logic [31:0] command_wdata,
++  input logic        id_execute,
++  input logic        realm_fault_execute,
++  input logic        clear_realm_fault
++);
++
++  localparam logic [2:0] CORE_EXECUTE = 3'd1;
++  localparam logic [9:0] WORD_ID = 10'h000;
++  localparam logic [9:0] WORD_REALM_FAULT = 10'h018;
++
++  bit armed = 1'b0;
++  logic execute;
++  logic id_compare;
++  logic fault_compare;
++  logic clear_compare;
++
++  always @(posedge clk)
++    if (rst_n === 1'b0)
++      armed = 1'b1;
++
++  always @(negedge clk)
++    if (armed) begin
++      execute = core_state === CORE_EXECUTE;
++      id_compare = execute && command_addr === WORD_ID;
++      fault_compare = execute && command_addr === WORD_REALM_FAULT;
++      clear_compare = fault_compare && command_write === 1'b1 && command_wdata[0] === 1'b1;
++      if (id_execute !== id_compare)
++        $error("id_execute is %b, the command in state %0d at %03h gives %b", id_execute, core_state,
++               {command_addr, 2'b00}, id_compare);
++      if (realm_fault_execute !== fault_compare)
++        $error("realm_fault_execute is %b, the command in state %0d at %03h gives %b", realm_fault_execute,
++               core_state, {command_addr, 2'b00}, fault_compare);
++      if (clear_realm_fault !== clear_compare)
++        $error("clear_realm_fault is %b, the command in state %0d at %03h gives %b", clear_realm_fault,
++               core_state, {command_addr, 2'b00}, clear_compare);
++    end
++
++endmodule
++
++bind tce_regs tce_regs_predecode_check u_predecode_check (
++  .clk                 (clk),
++  .rst_n               (rst_n),
++  .core_state          (core_state),
++  .command_write       (command_write),
++  .command_addr        (command_addr),
++  .command_wdata       (command_wdata),
++  .id_execute          (id_execute),
++  .realm_fault_execute (realm_fault_execute),
++  .clear_realm_fault   (clear_realm_fault)
++);
++`endif
