@@ -79,3 +79,48 @@ ECO_EQ_RUN = rm -rf $(ECO_EQ_DIR) && mkdir -p $(ECO_EQ_DIR)/in && \
     tools/eqcheck/job.yaml > $(ECO_EQ_DIR)/job.yaml && \
   cd $(ECO_EQ_DIR) && eqcheck --config job.yaml > run.log 2>&1; \
   status=$$?; grep -hs "Verdict" $(ECO_EQ_DIR)/run.log; exit $$status
+
+# equivalence of a changed layout over the fan-in cones of what its spare cells reach
+# The registers that end the cones become inputs of both designs, and Yosys carries both designs to
+# JSON and back for the cut. No hints are given, because the synthesis stages describe the whole design.
+ECO_CONE_THREADS  = 4
+ECO_CONE_INVERTER = INVx1_ASAP7_75t_L/A/Y
+ECO_CONE_LIBS     = $(abspath $(SLOW_CELL_LIBS) $(MACRO_LIBS))
+ECO_CONE_JOB      = tools/eqcheck/cone.yaml
+
+eco_cone_json = { yosys -q -p "$(foreach lib,$(ECO_CONE_LIBS),read_liberty -lib $(lib);) read_verilog $(1); \
+  hierarchy -top $(TOP); write_json $(2)" > $(2).log 2>&1 || { tail -5 $(2).log; false; }; }
+eco_cone_verilog = { yosys -q -p "read_json $(1); select $(TOP); write_verilog -noattr -noexpr -selected $(2)" \
+  > $(1).log 2>&1 || { tail -5 $(1).log; false; }; }
+
+# $(1) folder
+eco_cone_reference = rm -rf $(1) && mkdir -p $(1) && \
+  { $(SYNTH_TOOL) ref --top $(TOP) $(foreach lib,$(ECO_CONE_LIBS),--lib $(lib)) --remove-port scan_out \
+    --threads $(ECO_CONE_THREADS) --findings $(1)/findings.txt -o $(1)/ref.v $(ECO_EQ_SOURCES) \
+    > $(1)/ref.log 2>&1 || { tail -5 $(1)/ref.log; false; }; } && \
+  $(call eco_cone_json,$(1)/ref.v,$(1)/ref.json)
+
+# $(1) folder, $(2) reference folder, $(3) database, $(4) folder of the lists of the change, $(5) budget
+# in seconds
+eco_cone_run = rm -rf $(1) && mkdir -p $(1)/in && \
+  $(PYTHON) scripts/eco_register_names.py --registers $(4)/registers.txt --netlist $(ECO_SYNTH_DIR)/tce.v --output $(1)/rename.txt && \
+  { EQ_LAYOUT_ODB=$(3) EQ_NETLIST=$(1)/net.v EQ_KEEP_SPARES=$(4)/used_spares.txt EQ_RENAME=$(1)/rename.txt \
+    $(PNR_TOOL) -threads $(ECO_CONE_THREADS) -no_init -exit tools/eqcheck/netlist.tcl > $(1)/netlist.log 2>&1 || \
+    { grep -h "Error\|ERROR" $(1)/netlist.log; false; }; } && \
+  $(call eco_cone_json,$(1)/net.v,$(1)/net.json) && \
+  $(PYTHON) tools/eqcheck/cone.py --top $(TOP) --liberty $(ECO_CONE_LIBS) --golden $(2)/ref.json \
+    --candidate $(1)/net.json --spares $(4)/used_spares.txt --rename $(1)/rename.txt --changed-nets $(4)/changed_nets.txt \
+    --inverter $(ECO_CONE_INVERTER) --golden-out $(1)/ref_cut.json --candidate-out $(1)/net_cut.json \
+    --report $(1)/cone.txt > /dev/null && \
+  $(call eco_cone_verilog,$(1)/ref_cut.json,$(1)/in/ref.v) && \
+  $(call eco_cone_verilog,$(1)/net_cut.json,$(1)/in/net.v) && \
+  cp $(2)/ref.v.boxes $(1)/in/ref.v.boxes && \
+  sed -e "s|@TOP@|$(TOP)|g" -e "s|@LIBERTY@|$(EQ_LIBERTY)|" -e "s|@THREADS@|$(ECO_CONE_THREADS)|" \
+    -e "s|@BUDGET@|$(5)|" $(ECO_CONE_JOB) > $(1)/job.yaml && \
+  cd $(1) && timeout $$(( $(5) + 60 )) eqcheck --config job.yaml > run.log 2>&1
+
+# $(1) folder of a run
+eco_cone_verdict = grep -hso "Verdict: [A-Z-]*" $(1)/run.log || echo "no verdict"
+eco_cone_findings = grep -hs "Found difference\|diagnosis: points" $(1)/run.log | cut -c1-160 | head -3
+eco_cone_equal = grep -q "Verdict: EQUIVALENT (exit 0)" $(1)/run.log
+eco_cone_different = grep -q "Verdict: NOT-EQUIVALENT (exit 1)" $(1)/run.log
