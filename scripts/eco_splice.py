@@ -316,11 +316,13 @@ def allowed_layers(order, kinds, low, high):
     return set(chosen), set(cuts), below
 
 
-def read_list(path):
+def read_list(path, empty=False):
     if not path.is_file():
         raise SpliceError(f"no file {path}")
     names = [line.strip() for line in path.read_text().splitlines() if line.strip()]
-    if not names:
+    if names and empty:
+        raise SpliceError(f"{path}: nets listed for a null change")
+    if not names and not empty:
         raise SpliceError(f"{path}: no nets")
     if len(set(names)) != len(names):
         raise SpliceError(f"{path}: a net is listed twice")
@@ -328,7 +330,7 @@ def read_list(path):
 
 
 def splice(args):
-    names = read_list(args.nets)
+    names = read_list(args.nets, args.null)
     listed = set(names)
     order, kinds, widths, tech_vias = read_tech(args.tech_lef)
     low, high = args.layers.split("-")
@@ -575,6 +577,8 @@ def main():
     parser.add_argument("--nets", type=Path, required=True, help="changed nets, one a line")
     parser.add_argument("--tech-lef", type=Path, required=True)
     parser.add_argument("--layers", required=True, help="lowest and highest routing layer, as M2-M4")
+    parser.add_argument("--null", action="store_true",
+                        help="null change: the list of nets is empty and the patched DEF passes through")
     parser.add_argument("--rules-from", default="M4",
                         help="lowest layer on which the spacing of non-default rules is enforced")
     parser.add_argument("--output", type=Path, required=True, help="final DEF")
