@@ -375,10 +375,19 @@ directions, and does.
 ``make eco-equivalence-layout`` proves the changed database against the
 revision 2 RTL, with the used spare cells kept and the spare flops named after
 the registers that they hold (EQUIVALENT, run r73). ``make
-eco-equivalence-fault`` plants a wrong connection in the read merge of bit 0
-and requires the proof to fail. It ended NOT-EQUIVALENT in 201 s in run r75,
-and undecided (INCONCLUSIVE) after 13 to 15 minutes twice on a loaded
-machine, so the target accepts either verdict but a proof.
+eco-equivalence-fault`` plants a wrong connection into a copy of the change
+(the sed expression ``ECO_FAULT_PLANT``, by default the predecoded clear flop
+in place of the predecoded ID flop in the read merge of bit 0) and rebuilds its
+database. The whole-design check of that copy ended NOT-EQUIVALENT in 201 s in
+run r75, but undecided after 13 to 15 minutes twice on a loaded machine, so
+the target compares the change and the planted copy only over the fan-in cones
+of the registers, macros and outputs that their spare cells reach. The
+registers that end the cones become inputs of both designs, and a register is
+taken whole as the RTL holds it. The change must be proved equal over its
+cones, because a difference that the cut alone creates would otherwise pass
+for the planted one, and the planted copy must be shown to differ. Any other
+verdict, a failed step or a time-out after ``ECO_FAULT_BUDGET`` seconds fails
+the target.
 ``make check-spares`` with ``USED_SPARES`` counts the listed spares as logic
 and fails on a listed spare with an input on its tie net or floating, and on
 an unlisted spare that changed; five bad inputs are in ``make check-faults``.

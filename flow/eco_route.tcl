@@ -82,6 +82,24 @@ set shapes [odb::dbWireShapeItr]
 set held 0
 set held_shapes 0
 set grown 0
+set clock_grown 0
+set clock_level [[[ord::get_db_tech] findLayer $::env(ECO_CLEAR_FROM)] getRoutingLevel]
+
+# nets of release 1.2's worst paths, which the changed nets keep away from as they do from clock wires
+set keep_off [dict create]
+if { [info exists ::env(ECO_KEEP_OFF_NETS)] } {
+  set list_file [open $::env(ECO_KEEP_OFF_NETS)]
+  foreach name [split [read $list_file] "\n"] {
+    set name [string trim $name]
+    if { $name ne "" && ![string match "#*" $name] } {
+      if { [$block findNet $name] eq "NULL" } {
+        error "eco_route: kept-off net $name is not in the design"
+      }
+      dict set keep_off $name 1
+    }
+  }
+  close $list_file
+}
 set rule_level [[[ord::get_db_tech] findLayer $::env(ECO_RULES_FROM)] getRoutingLevel]
 set open_nets {}
 set wired {}
@@ -128,6 +146,12 @@ foreach net [$block getNets] {
         if { $grow > 0 } {
           incr grown
         }
+        # held clock wires, and the wires of release 1.2's worst paths, keep the changed nets one track
+        # away, so that no new wire runs beside them and adds to their capacitance
+        if { ([$net getSigType] eq "CLOCK" || [dict exists $keep_off $name]) && [$layer getRoutingLevel] >= $clock_level } {
+          set grow [expr { max($grow, $::env(ECO_CLEAR_TRACKS) * [$layer getPitch]) }]
+          incr clock_grown
+        }
         odb::dbSBox_create $swire $layer [expr { [$box xMin] - $grow }] [expr { [$box yMin] - $grow }] \
           [expr { [$box xMax] + $grow }] [expr { [$box yMax] + $grow }] NONE
       }
@@ -138,7 +162,8 @@ foreach net [$block getNets] {
   $net setSpecial
   incr held
 }
-puts "eco_route: held $held nets as special wiring ($held_shapes shapes, $grown grown by their spacing rule)"
+puts "eco_route: held $held nets as special wiring ($held_shapes shapes, $grown grown by their spacing rule,\
+  $clock_grown shapes of clock nets and of [dict size $keep_off] kept-off nets grown by $::env(ECO_CLEAR_TRACKS) tracks)"
 
 if { [llength $wired] > 0 } {
   error "eco_route: listed nets still carry wiring in the patched DEF: [lrange $wired 0 19]"

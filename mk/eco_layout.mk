@@ -31,7 +31,7 @@ eco-change: eco-base
 
 # the changed nets routed alone, the GDS streamed, and the database and netlist of the change
 ECO_LAYOUT_KEY := $(call hash_of,flow/eco_route.tcl scripts/eco_splice.py tools/eco_route.mk mk/eco_route.mk \
-                    scripts/def_pin_order.py flow/eco_database.tcl,$(ECO_CHANGE_KEY))
+                    scripts/def_pin_order.py flow/eco_database.tcl eco/base_path_nets.txt,$(ECO_CHANGE_KEY))
 ECO1_LAYOUT_KEY = $(ECO_LAYOUT_KEY)
 
 eco-layout: eco-change
@@ -77,30 +77,52 @@ signoff-eco:
 signoff-eco-record:
 	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_FULL_THREADS) --record
 
-# a planted wrong connection: the merge of read-data bit 0 takes the address term of bits 2 and 3 in
-# place of the ID select; passes only when the project's equivalence does not prove the layout equal.
-# The checker has ended such runs undecided (exit 2) rather than with a counterexample, which the
-# target prints
-ECO_FAULT_DIR = $(BUILD)/eco1/fault
+# a planted wrong connection, by default the address term of bits 2 and 3 in place of the ID select in
+# the merge of read-data bit 0; ECO_FAULT_PLANT is a sed expression on the change
+# The whole-design check of such a layout has run past 13 minutes and ended undecided, so the change
+# and the planted copy are both compared over the cones of what their spare cells reach only. The
+# change must be proved equal there, or a difference in the planted copy could come from the cut
+# alone, and the planted copy must be shown to differ, each within ECO_FAULT_BUDGET seconds
+ECO_FAULT_PLANT  ?= /^aoi21 read_0_n /s/ id_exec_n / clear_n /
+ECO_FAULT_BUDGET ?= 180
+ECO_FAULT_DIR     = $(shell mkdir -p $(BUILD) && cd $(BUILD) && pwd -P)/eco1/fault
+
+# $(1) case, $(2) database, $(3) folder of the lists of the change
+define eco_fault_case
+	@start=$$(date +%s); status=0; \
+	( $(call eco_cone_run,$(ECO_FAULT_DIR)/$(1),$(ECO_FAULT_DIR)/reference,$(2),$(3),$(ECO_FAULT_BUDGET)) ) || status=$$?; \
+	echo $$status > $(ECO_FAULT_DIR)/$(1).status; \
+	grep -hs "^cone: " $(ECO_FAULT_DIR)/$(1)/cone.txt; \
+	$(call eco_cone_findings,$(ECO_FAULT_DIR)/$(1)); \
+	verdict=$$($(call eco_cone_verdict,$(ECO_FAULT_DIR)/$(1))); \
+	echo "eco-equivalence-fault: $(1), $$verdict, exit $$status, $$(( $$(date +%s) - start )) s"
+endef
 
 .PHONY: eco-equivalence-fault
-eco-equivalence-fault: eco-base eco-synth
+eco-equivalence-fault: eco-change eco-synth
+	@[ "$(ECO_FAULT_BUDGET)" -gt 0 ] 2>/dev/null || { echo "eco-equivalence-fault: ECO_FAULT_BUDGET is seconds"; exit 1; }
 	rm -rf $(ECO_FAULT_DIR) && mkdir -p $(ECO_FAULT_DIR)
-	sed '/^aoi21 read_0_n /s/ id_sel_n / addr_23_any /' $(ECO_CHANGE) > $(ECO_FAULT_DIR)/change.txt
-	@! cmp -s $(ECO_CHANGE) $(ECO_FAULT_DIR)/change.txt || { echo "eco-equivalence-fault: nothing planted"; exit 1; }
+	sed '$(ECO_FAULT_PLANT)' $(ECO_CHANGE) > $(ECO_FAULT_DIR)/change.txt
+	@diff $(ECO_CHANGE) $(ECO_FAULT_DIR)/change.txt | grep "^[<>]" || \
+	  { echo "eco-equivalence-fault: '$(ECO_FAULT_PLANT)' plants nothing"; exit 1; }
 	$(PYTHON) scripts/eco_change.py --def $(RESULTS)/6_final.def --change $(ECO_FAULT_DIR)/change.txt \
 	  --tcl $(ECO_FAULT_DIR)/edits.tcl --spares $(ECO_FAULT_DIR)/used_spares.txt --nets $(ECO_FAULT_DIR)/changed_nets.txt \
 	  --report $(ECO_FAULT_DIR)/change_report.txt --registers $(ECO_FAULT_DIR)/registers.txt > /dev/null
 	ECO_BASE_ODB=$(RESULTS)/6_final.odb ECO_EDITS=$(ECO_FAULT_DIR)/edits.tcl ECO_PATCHED_ODB=$(ECO_FAULT_DIR)/patched.odb \
-	  ECO_PATCHED_DEF=$(ECO_FAULT_DIR)/patched.def $(PNR_TOOL) -threads $(PNR_THREADS) -no_init -exit flow/eco_change.tcl \
+	  ECO_PATCHED_DEF=$(ECO_FAULT_DIR)/patched.def $(PNR_TOOL) -threads $(ECO_CONE_THREADS) -no_init -exit flow/eco_change.tcl \
 	  > $(ECO_FAULT_DIR)/eco_change.log 2>&1
-	@status=0; $(MAKE) --no-print-directory eco-equivalence EQ_LAYOUT=$(abspath $(ECO_FAULT_DIR))/patched.odb \
-	  ECO_SPARES=$(abspath $(ECO_FAULT_DIR))/used_spares.txt ECO_REGISTERS=$(abspath $(ECO_FAULT_DIR))/registers.txt \
-	  > $(ECO_FAULT_DIR)/equivalence.log 2>&1 || status=$$?; \
-	grep -h "Verdict" $(ECO_FAULT_DIR)/equivalence.log | cut -c1-160; \
-	if [ $$status -ne 0 ] && grep -q "Verdict: \(NOT-EQUIVALENT\|INCONCLUSIVE\)" $(ECO_FAULT_DIR)/equivalence.log; then \
-	  echo "eco-equivalence-fault: the layout with the planted connection is not proved equal (exit $$status)"; \
-	else echo "eco-equivalence-fault: the layout with the planted connection passed (exit $$status)"; exit 1; fi
+	@$(call eco_cone_reference,$(ECO_FAULT_DIR)/reference)
+	$(call eco_fault_case,clean,$(abspath $(ECO_LAYOUT))/patched.odb,$(abspath $(ECO_LAYOUT)))
+	$(call eco_fault_case,planted,$(ECO_FAULT_DIR)/patched.odb,$(ECO_FAULT_DIR))
+	@failed=0; \
+	if [ "$$(cat $(ECO_FAULT_DIR)/clean.status)" != 0 ] || ! $(call eco_cone_equal,$(ECO_FAULT_DIR)/clean); then \
+	  echo "eco-equivalence-fault: the cones of the change itself are not proved equal, so the planted case proves nothing"; \
+	  failed=1; fi; \
+	if [ "$$(cat $(ECO_FAULT_DIR)/planted.status)" = 1 ] && $(call eco_cone_different,$(ECO_FAULT_DIR)/planted); then \
+	  echo "eco-equivalence-fault: the planted connection is found"; \
+	else echo "eco-equivalence-fault: the planted connection was not found (exit $$(cat $(ECO_FAULT_DIR)/planted.status))"; \
+	  failed=1; fi; \
+	exit $$failed
 
 # the changed nets over the cells
 .PHONY: eco-picture

@@ -21,6 +21,13 @@ ECO_XOR_ALLOW ?= V1,M2,V2,M3,V3,M4
 # only the default spacing to clock wires at their pins, and the splice asks no more of new wires.
 ECO_RULES_FROM ?= M4
 
+# the changed nets keep a track away from clock wires and from the nets of release 1.2's worst paths
+# from M3 up, so that unchanged clock arrivals and worst paths hold their timing; on M2 the grown
+# wires shut cell pins in (no access point for the router)
+ECO_CLEAR_FROM    ?= M3
+ECO_CLEAR_TRACKS  ?= 1
+ECO_KEEP_OFF_NETS ?= eco/base_path_nets.txt
+
 ECO_XOR_THREADS = 8
 ECO_XOR_PYTHON ?= $(or $(PYTHON_EXE),python3)
 ECO_LAYER_MAP   = $(PLATFORM_DIR)/KLayout/asap7.lyt
@@ -49,7 +56,7 @@ eco-route: setup
 	@start=$$(date +%s); \
 	ECO_LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" ECO_PATCHED_DEF=$(ECO_PATCHED_DEF) \
 	  ECO_CHANGED_NETS=$(ECO_CHANGED_NETS) ECO_MIN_LAYER=$(ECO_MIN_LAYER) ECO_MAX_LAYER=$(ECO_MAX_LAYER) \
-	  ECO_RULES_FROM=$(ECO_RULES_FROM) \
+	  ECO_RULES_FROM=$(ECO_RULES_FROM) ECO_CLEAR_FROM=$(ECO_CLEAR_FROM) ECO_CLEAR_TRACKS=$(ECO_CLEAR_TRACKS) ECO_KEEP_OFF_NETS=$(ECO_KEEP_OFF_NETS) \
 	  ECO_GUIDE=$(ECO_LAYOUT)/eco_route.guide ECO_DRC_REPORT=$(ECO_LAYOUT)/eco_route_drc.rpt \
 	  ECO_ROUTED_DEF=$(ECO_ROUTED_DEF) ECO_DETAILED_ROUTE_ARGS="$(ECO_DETAILED_ROUTE_ARGS)" \
 	  $(ECO_ROUTE_RUN) > $(ECO_LAYOUT)/eco_route.log 2>&1; \

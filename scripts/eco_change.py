@@ -18,6 +18,14 @@ KINDS = {
     "oai21": ("OAI21x1_ASAP7_75t_L", ["A1", "A2", "B"], "Y"),
     "dff": ("DFFHQNx1_ASAP7_75t_L", ["D"], "QN"),
 }
+# a gate may take a spare of another kind with its inputs joined: the AOI21 with A1 = A2 is a NOR2, the
+# OAI21 with A1 = A2 a NAND2, and a NAND2 or NOR2 with both inputs joined an inverter; the pins that
+# each input reaches follow, in the order of the gate's inputs
+ALTERNATIVES = {
+    "nand2": {"nand2": [["A"], ["B"]], "oai21": [["A1", "A2"], ["B"]]},
+    "nor2": {"nor2": [["A"], ["B"]], "aoi21": [["A1", "A2"], ["B"]]},
+    "inv": {"inv": [["A"]], "nand2": [["A", "B"]], "nor2": [["A", "B"]]},
+}
 SPARE = re.compile(r"^(spare_g\d+_\d+)_([a-z0-9]+)_(\d+)$")
 LEAF = re.compile(r"^clknet_leaf_\d+_clk_trunk_tap_\d+_net$")
 NEW_NET_PREFIX = "eco1_"
@@ -111,9 +119,19 @@ def main():
     gates = []
     moves = []
     weights = {}
+    group_sets = {}
+    tap_weight = 1.0
     for number, line in enumerate(args.change.read_text().splitlines(), 1):
         words = line.split("#")[0].split()
         if not words:
+            continue
+        if words[0] == "tap_weight":
+            tap_weight = float(words[1])
+            continue
+        if words[0] == "groups":
+            if len(words) != 3:
+                sys.exit(f"eco_change: line {number}: groups NAME GROUP,GROUP,...")
+            group_sets[words[1]] = words[2]
             continue
         if words[0] == "weight":
             for net in words[2:]:
@@ -136,6 +154,7 @@ def main():
             register = words.pop()[1:]
         if words[-1].startswith("@"):
             group = words.pop()[1:]
+            group = group_sets.get(group, group)
         inputs = words[2:]
         if len(inputs) != len(KINDS[kind][1]):
             sys.exit(f"eco_change: line {number}: {kind} takes {len(KINDS[kind][1])} inputs")
@@ -224,6 +243,38 @@ def main():
     for kind in free:
         free[kind].sort()
 
+    def spare_kind(inst):
+        return SPARE.match(inst).group(2)
+
+    def pin_map(kind, inst):
+        return ALTERNATIVES.get(kind, {kind: [[pin] for pin in KINDS[kind][1]]})[spare_kind(inst)]
+
+    candidates = {kind: sorted(inst for alternative in ALTERNATIVES.get(kind, {kind: None}) for inst in free[alternative])
+                  for kind in KINDS}
+
+    def fits(name, inst):
+        return spare_kind(inst) in ALTERNATIVES.get(outputs[name]["kind"], {outputs[name]["kind"]: None})
+
+    # count of the change by kind against the free spares, all and within reach of each named group list
+    needed = defaultdict(int)
+    needed_by_group = defaultdict(lambda: defaultdict(int))
+    for gate in gates:
+        needed[gate["kind"]] += 1
+        if gate["group"]:
+            needed_by_group[gate["group"]][gate["kind"]] += 1
+    count_lines = ["count: kind needed free"]
+    for kind in KINDS:
+        count_lines.append(f"count: {kind} {needed[kind]} {len(free[kind])}")
+        if needed[kind] > len(candidates[kind]):
+            sys.exit(f"eco_change: the change needs {needed[kind]} {kind}, {len(candidates[kind])} spares can serve")
+    for group in sorted(needed_by_group):
+        for kind, count in sorted(needed_by_group[group].items()):
+            native = sum(1 for inst in free[kind] if any(inst.startswith(g + "_") for g in group.split(",")))
+            available = sum(1 for inst in candidates[kind] if any(inst.startswith(g + "_") for g in group.split(",")))
+            count_lines.append(f"count: @{group} {kind} {count} {native} ({available} with joined inputs)")
+            if count > available:
+                sys.exit(f"eco_change: @{group} needs {count} {kind}, {available} spares there can serve")
+
     places = {}
 
     def target(name):
@@ -242,23 +293,28 @@ def main():
     if any(value is None for value in guess.values()):
         sys.exit("eco_change: a gate reaches no design pin")
 
+    # @GROUP or @GROUP,GROUP,... limits a gate to those groups
     def allowed(name, inst):
         group = outputs[name]["group"]
-        return group is None or inst.startswith(group + "_")
+        return group is None or any(inst.startswith(choice + "_") for choice in group.split(","))
 
     assignment = {}
     for round_index in range(4):
         taken = set()
-        order = sorted(outputs, key=lambda name: (outputs[name]["group"] is None, -len(anchors[name]),
-                                                  outputs[name]["line"]))
+        # the gates with the fewest allowed spares choose first
+        order = sorted(outputs, key=lambda name: (outputs[name]["group"] is None,
+                                                  sum(1 for inst in candidates[outputs[name]["kind"]] if allowed(name, inst)),
+                                                  -len(anchors[name]), outputs[name]["line"]))
         new_assignment = {}
         for name in order:
             kind = outputs[name]["kind"]
             point = guess[name]
-            options = [inst for inst in free[kind] if inst not in taken and allowed(name, inst)]
+            options = [inst for inst in candidates[kind] if inst not in taken and allowed(name, inst)]
             if not options:
                 sys.exit(f"eco_change: no free spare {kind} left")
-            best = min(options, key=lambda inst: (distance(where(inst), point), inst))
+            # a spare of the gate's own kind is preferred where the distance is about the same
+            best = min(options, key=lambda inst: (distance(where(inst), point) + (0 if spare_kind(inst) == kind else 5.0),
+                                                  inst))
             taken.add(best)
             new_assignment[name] = best
         assignment = new_assignment
@@ -295,8 +351,9 @@ def main():
     def cost_of(name):
         points = [places[name]] + [places[reader] for reader in readers[name]] + load_points[name]
         weight = weights.get(name, 1.0)
-        return weight * (span(points) + sum(min(distance(places[name], point) for point in options)
-                                            for options in input_points[name]))
+        # a tap on a design net loads that net with the wire to the gate, so it counts tap_weight times
+        return weight * (span(points) + tap_weight * sum(min(distance(places[name], point) for point in options)
+                                                         for options in input_points[name]))
 
     def touched(name):
         return {name} | set(neighbours[name])
@@ -325,11 +382,11 @@ def main():
     for step in range(steps):
         temperature = 20.0 * (0.002 ** (step / steps))
         name = chance.choice(names)
-        inst = chance.choice(free[outputs[name]["kind"]])
+        inst = chance.choice(candidates[outputs[name]["kind"]])
         if inst == assignment[name] or not allowed(name, inst):
             continue
         other = owner.get(inst)
-        if other is not None and not allowed(other, assignment[name]):
+        if other is not None and not (allowed(other, assignment[name]) and fits(other, assignment[name])):
             continue
         group = touched(name) | (touched(other) if other else set())
         before = local_cost(group)
@@ -345,11 +402,11 @@ def main():
             kind = outputs[name]["kind"]
             users = {n: i for n, i in assignment.items()}
             owner = {inst: n for n, inst in users.items()}
-            for inst in free[kind]:
+            for inst in candidates[kind]:
                 if inst == assignment[name] or not allowed(name, inst):
                     continue
                 other = owner.get(inst)
-                if other is not None and not allowed(other, assignment[name]):
+                if other is not None and not (allowed(other, assignment[name]) and fits(other, assignment[name])):
                     continue
                 names = touched(name) | (touched(other) if other else set())
                 before = local_cost(names)
@@ -435,17 +492,17 @@ def main():
     for name in sorted(outputs, key=lambda n: outputs[n]["line"]):
         gate = outputs[name]
         inst = assignment[name]
-        pins = KINDS[gate["kind"]][1]
         lines.append(f"# {name}")
         connections = []
-        for index, pin in enumerate(pins):
+        for index, pins in enumerate(pin_map(gate["kind"], inst)):
             net = chosen[(name, index)]
-            old = pin_net.get((inst, pin))
-            if old:
-                changed.add(old)
-            changed.add(net)
-            connect(inst, pin, net)
-            connections.append(f"{pin}={net}")
+            for pin in pins:
+                old = pin_net.get((inst, pin))
+                if old:
+                    changed.add(old)
+                changed.add(net)
+                connect(inst, pin, net)
+                connections.append(f"{pin}={net}")
         if gate["kind"] == "dff":
             old = pin_net.get((inst, "CLK"))
             if old:
@@ -453,10 +510,11 @@ def main():
             changed.add(clocks[name])
             connect(inst, "CLK", clocks[name])
             connections.append(f"CLK={clocks[name]}")
-        output_pin = KINDS[gate["kind"]][2]
+        output_pin = KINDS[spare_kind(inst)][2]
         connect(inst, output_pin, NEW_NET_PREFIX + name)
         connections.append(f"{output_pin}={NEW_NET_PREFIX}{name}")
-        records.append((inst, gate["kind"], name, connections))
+        shown = gate["kind"] if spare_kind(inst) == gate["kind"] else f"{gate['kind']}:{spare_kind(inst)}"
+        records.append((inst, shown, name, connections))
         lines.append("")
     lines.append("# moved loads")
     for inst, pin, net in moves:
@@ -486,7 +544,7 @@ def main():
     # report
     kinds = defaultdict(int)
     for name in outputs:
-        kinds[outputs[name]["kind"]] += 1
+        kinds[spare_kind(assignment[name])] += 1
     out = [f"change: {len(outputs)} spare cells in {len(groups)} groups ("
            + ", ".join(f"{kinds[k]} {k}" for k in KINDS if kinds[k]) + f"), {len(moves)} loads moved, "
            + f"{len(changed)} nets changed"]
@@ -501,6 +559,14 @@ def main():
             longest = max(longest, span)
             out.append(f"net: {net} span {span:.1f} um, {len(points)} pins")
     out.append(f"change: longest new net span {longest:.1f} um")
+    out.extend(count_lines)
+    by_group = defaultdict(lambda: defaultdict(int))
+    for name, inst in assignment.items():
+        by_group[SPARE.match(inst).group(1)][spare_kind(inst)] += 1
+    for group in sorted(by_group):
+        out.append(f"group: {group} " + " ".join(f"{by_group[group][k]} {k}" for k in KINDS if by_group[group][k]))
+    joined = sum(1 for name, inst in assignment.items() if spare_kind(inst) != outputs[name]["kind"])
+    out.append(f"change: {joined} gates on a spare of another kind with inputs joined")
     for inst, kind, name, connections in records:
         out.append(f"cell: {inst} {kind} {name} " + " ".join(connections))
     args.report.write_text("\n".join(out) + "\n")
