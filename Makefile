@@ -123,6 +123,7 @@ eco: route
 final: eco
 	$(call run_stage,$(STAMPS)/final,$(FINAL_KEY),\
 	  $(FLOW_MAKE) do-finish && $(FLOW_MAKE) do-gds)
+	@$(call gds_undate,$(RESULTS)/6_final.gds)
 	@grep -h "^final: " $(LOGS)/6_report.log
 	@ls -l $(RESULTS)/6_final.odb $(RESULTS)/6_final.def $(RESULTS)/6_final.v $(RESULTS)/6_final.gds
 

@@ -84,7 +84,7 @@ eco-gds: setup
 	echo "eco-gds: stream took $$(( $$(date +%s) - start )) s"
 	@if grep -v "DEF UNITS does not match reader DBU" $(ECO_STREAM_LOG) | grep -i "warning\|error" | grep -v "ignored. Matches GDS_ALLOW_EMPTY"; then \
 	  echo "eco-gds: the stream log has warnings or errors, see $(ECO_STREAM_LOG)"; exit 1; fi
-	cp $(ECO_STREAM_RESULTS)/6_final.gds $(ECO_GDS)
+	$(call gds_undate,$(ECO_STREAM_RESULTS)/6_final.gds,$(ECO_GDS))
 	@ls -l $(ECO_GDS)
 
 eco-xor:

@@ -74,7 +74,7 @@ views:
 	rm -rf $(VIEWS_DIR) $(VIEWS_WORK)
 	mkdir -p $(VIEWS_DIR) $(VIEWS_WORK)
 
-	cp $(VIEWS_GDS) $(VIEWS_DIR)/tce.gds
+	$(call gds_undate,$(VIEWS_GDS),$(VIEWS_DIR)/tce.gds)
 	cp $(VIEWS_NET) $(VIEWS_DIR)/tce.v
 	cp $(SDC_FUNC) $(VIEWS_DIR)/tce_func.sdc
 	cp $(SDC_SHIFT) $(VIEWS_DIR)/tce_shift.sdc
