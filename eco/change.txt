@@ -16,8 +16,8 @@
 tap_weight 4
 groups read    spare_g00_00,spare_g00_01,spare_g00_02
 groups west    spare_g01_00,spare_g01_01,spare_g01_02
-groups east    spare_g02_01,spare_g02_02,spare_g03_01,spare_g03_02
-groups fault   spare_g01_03,spare_g02_02,spare_g02_03,spare_g03_00,spare_g03_02,spare_g03_03
+groups east    spare_g02_01,spare_g03_01,spare_g03_02
+groups fault   spare_g01_03,spare_g02_03,spare_g03_03
 groups compare spare_g00_00,spare_g00_01,spare_g00_02,spare_g00_03,spare_g01_00,spare_g01_01,spare_g01_02,spare_g01_03,spare_g02_01,spare_g02_02,spare_g02_03
 
 # held access compared at the latch edge
@@ -59,41 +59,43 @@ dff   clear_n        clear_next      @fault =u_regs.clear_realm_fault
 nor2  disabled_east   tree:u_cache.u_lookup.s2_done$_SDFF_PP0_/QN+ tree:u_cache.u_lookup.s2_disabled$_DFF_P_/QN+ @spare_g07_01
 buf   disabled_leg_1  disabled_east @spare_g07_01
 buf   disabled_leg_2  disabled_leg_1 @spare_g04_01
-buf   disabled        disabled_leg_2 @spare_g03_02
-inv   disabled_n      disabled @fault
+buf   disabled        disabled_leg_2 @spare_g02_02
+inv   disabled_n      disabled @spare_g02_02
 
 # FAULT: kept unless cleared, set wins over the clear, and the core reset clears it
-# FAULT and the two predecoded flops that it reads sit beside the lookup's realm registers, and
-# the reset reaches them from the register map by a buffered leg
+# FAULT, its reads and the end of the strobe's leg take the group in the middle of the REALM groups,
+# the predecoded flops of 0x060 the groups north of it, and the reset reaches FAULT from the register
+# map by a buffered leg
 buf   reset_far       tree:max_cap21167/Y+ @spare_g00_01
-inv   reset_far_n     reset_far @fault
-inv   fault           fault_n @fault
-nand2 keep_n          fault clear_n @fault
-aoi21 fault_next      disabled_n keep_n reset_far_n @fault
-dff   fault_n         fault_next @fault =u_regs.realm_fault
+inv   reset_far_n     reset_far @spare_g02_02
+inv   fault           fault_n @spare_g02_02
+nand2 keep_n          fault clear_n @spare_g02_02
+aoi21 fault_next      disabled_n keep_n reset_far_n @spare_g02_02
+dff   fault_n         fault_next @spare_g02_02 =u_regs.realm_fault
 
 # REALM loads on a set while FAULT is clear or being cleared; each bit takes a group of its own
-# beside the lookup's realm registers, and each pair of bits its own load enable
-nand2 load_01_n       disabled keep_n
-nand2 load_23_n       disabled keep_n
-nand2 load_45_n       disabled keep_n
-nor2  realm_0_new     load_01_n tree:u_cache.u_lookup.s2_realm[0]$_DFF_P_/QN- @spare_g01_01
-aoi21 realm_0_next    load_01_n realm_0_q_n realm_0_new @spare_g01_01
+# beside the lookup's realm registers, and each bit or pair of neighbouring bits its own load enable
+nand2 load_04_n       disabled keep_n
+nand2 load_2_n        disabled keep_n
+nand2 load_15_n       disabled keep_n
+nand2 load_3_n        disabled keep_n
+nor2  realm_0_new     load_04_n tree:u_cache.u_lookup.s2_realm[0]$_DFF_P_/QN- @spare_g01_01
+aoi21 realm_0_next    load_04_n realm_0_q_n realm_0_new @spare_g01_01
 dff   realm_0_q_n     realm_0_next @spare_g01_01 =u_regs.fault_realm[0]
-nor2  realm_1_new     load_01_n tree:u_cache.u_lookup.s2_realm[1]$_DFF_P_/QN- @spare_g02_01
-aoi21 realm_1_next    load_01_n realm_1_q_n realm_1_new @spare_g02_01
+nor2  realm_1_new     load_15_n tree:u_cache.u_lookup.s2_realm[1]$_DFF_P_/QN- @spare_g02_01
+aoi21 realm_1_next    load_15_n realm_1_q_n realm_1_new @spare_g02_01
 dff   realm_1_q_n     realm_1_next @spare_g02_01 =u_regs.fault_realm[1]
-nor2  realm_2_new     load_23_n tree:u_cache.u_lookup.s2_realm[2]$_DFF_P_/QN- @spare_g01_02
-aoi21 realm_2_next    load_23_n realm_2_q_n realm_2_new @spare_g01_02
+nor2  realm_2_new     load_2_n tree:u_cache.u_lookup.s2_realm[2]$_DFF_P_/QN- @spare_g01_02
+aoi21 realm_2_next    load_2_n realm_2_q_n realm_2_new @spare_g01_02
 dff   realm_2_q_n     realm_2_next @spare_g01_02 =u_regs.fault_realm[2]
-nor2  realm_3_new     load_23_n tree:u_cache.u_lookup.s2_realm[3]$_DFF_P_/QN- @spare_g02_02
-aoi21 realm_3_next    load_23_n realm_3_q_n realm_3_new @spare_g02_02
-dff   realm_3_q_n     realm_3_next @spare_g02_02 =u_regs.fault_realm[3]
-nor2  realm_4_new     load_45_n tree:u_cache.u_lookup.s2_realm[4]$_DFF_P_/QN- @spare_g01_00
-aoi21 realm_4_next    load_45_n realm_4_q_n realm_4_new @spare_g01_00
+nor2  realm_3_new     load_3_n tree:u_cache.u_lookup.s2_realm[3]$_DFF_P_/QN- @spare_g03_02
+aoi21 realm_3_next    load_3_n realm_3_q_n realm_3_new @spare_g03_02
+dff   realm_3_q_n     realm_3_next @spare_g03_02 =u_regs.fault_realm[3]
+nor2  realm_4_new     load_04_n tree:u_cache.u_lookup.s2_realm[4]$_DFF_P_/QN- @spare_g01_00
+aoi21 realm_4_next    load_04_n realm_4_q_n realm_4_new @spare_g01_00
 dff   realm_4_q_n     realm_4_next @spare_g01_00 =u_regs.fault_realm[4]
-nor2  realm_5_new     load_45_n tree:u_cache.u_lookup.s2_realm[5]$_DFF_P_/QN- @spare_g03_01
-aoi21 realm_5_next    load_45_n realm_5_q_n realm_5_new @spare_g03_01
+nor2  realm_5_new     load_15_n tree:u_cache.u_lookup.s2_realm[5]$_DFF_P_/QN- @spare_g03_01
+aoi21 realm_5_next    load_15_n realm_5_q_n realm_5_new @spare_g03_01
 dff   realm_5_q_n     realm_5_next @spare_g03_01 =u_regs.fault_realm[5]
 
 # read terms, each one or two gates from flops
@@ -101,8 +103,8 @@ dff   realm_5_q_n     realm_5_next @spare_g03_01 =u_regs.fault_realm[5]
 # bit 0 and each column of REALM groups have their own copy of the FAULT read term, so that no x1
 # gate drives both ends
 nor2  fault_read      fault_exec_n fault_n
-nor2  fault_read_west fault_exec_n fault_n
-nor2  fault_read_east fault_exec_n fault_n
+nor2  fault_read_west fault_exec_n fault_n @spare_g02_02
+nor2  fault_read_east fault_exec_n fault_n @spare_g02_02
 inv   fault_read_west_n fault_read_west @west
 inv   fault_read_east_n fault_read_east @east
 nor2  realm_0_term    fault_read_west_n realm_0_q_n @spare_g01_01
@@ -111,8 +113,8 @@ nor2  realm_1_term    fault_read_east_n realm_1_q_n @spare_g02_01
 buf   realm_1_far     realm_1_term @spare_g02_01
 nor2  realm_2_term    fault_read_west_n realm_2_q_n @spare_g01_02
 buf   realm_2_far     realm_2_term @spare_g01_02
-nor2  realm_3_term    fault_read_east_n realm_3_q_n @spare_g02_02
-buf   realm_3_far     realm_3_term @spare_g02_02
+nor2  realm_3_term    fault_read_east_n realm_3_q_n @spare_g03_02
+buf   realm_3_far     realm_3_term @spare_g03_02
 nor2  realm_4_term    fault_read_west_n realm_4_q_n @spare_g01_00
 buf   realm_4_far     realm_4_term @spare_g01_00
 nor2  realm_5_term    fault_read_east_n realm_5_q_n @spare_g03_01

@@ -2,6 +2,9 @@ foreach lef $::env(ECO_LEFS) {
   read_lef $lef
 }
 read_def $::env(ECO_DEF)
+
+# the base database's layer values, so that unchanged nets extract as in release 1.2
+source $::env(ECO_LAYER_RC)
 write_db $::env(ECO_ODB)
 
 # the netlist leaves out cells without signal pins (fill, decap, taps), as the flow's final netlist does

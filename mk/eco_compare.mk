@@ -3,7 +3,7 @@
 # goes through the same splice and read-back with nothing changed, and a change is timed against that
 ECO_NULL_DIR = $(BUILD)/eco1/null
 ECO_NULL_ODB = $(ECO_NULL_DIR)/tce_null.odb
-ECO_NULL_KEY := $(call hash_of,scripts/eco_splice.py scripts/def_pin_order.py flow/eco_database.tcl mk/eco_compare.mk,\
+ECO_NULL_KEY := $(call hash_of,scripts/eco_splice.py scripts/def_pin_order.py flow/eco_database.tcl flow/eco_layer_rc.tcl mk/eco_compare.mk,\
                   $(FINAL_KEY))
 
 ECO_COMPARE_THREADS = 4
@@ -11,7 +11,7 @@ ECO_COMPARE_RUN     = $(PNR_TOOL) -threads $(ECO_COMPARE_THREADS) -no_init -exit
 
 .PHONY: eco-null eco-compare-reference eco-compare-timing eco-compare-fault
 
-eco-null: eco-base
+eco-null: eco-base eco-layer-rc
 	$(call run_stage,$(ECO_STAMPS)/null,$(ECO_NULL_KEY),\
 	  rm -rf $(ECO_NULL_DIR) && mkdir -p $(ECO_NULL_DIR) && \
 	  : > $(ECO_NULL_DIR)/changed_nets.txt && : > $(ECO_NULL_DIR)/used_spares.txt && \
@@ -20,7 +20,7 @@ eco-null: eco-base
 	    --rules-from $(ECO_RULES_FROM) --output $(ECO_NULL_DIR)/tce_null.def --report $(ECO_NULL_DIR)/eco_splice.txt \
 	    > $(ECO_NULL_DIR)/eco_splice.log && \
 	  $(PYTHON) scripts/def_pin_order.py $(ECO_NULL_DIR)/tce_null.def $(ECO_NULL_DIR)/database.def && \
-	  ECO_LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" ECO_DEF=$(ECO_NULL_DIR)/database.def \
+	  ECO_LAYER_RC=$(ECO_LAYER_RC) ECO_LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" ECO_DEF=$(ECO_NULL_DIR)/database.def \
 	    ECO_ODB=$(ECO_NULL_ODB) ECO_NET=$(ECO_NULL_DIR)/tce_null.v \
 	    $(ECO_COMPARE_RUN) flow/eco_database.tcl > $(ECO_NULL_DIR)/eco_database.log 2>&1 && \
 	  grep "^eco_database: " $(ECO_NULL_DIR)/eco_database.log)
@@ -100,7 +100,7 @@ eco-compare-fault: eco-null
 	cp $(ECO_LAYOUT)/used_spares.txt $(ECO_FAULT_LAYOUT)/used_spares.txt
 	$(MAKE) --no-print-directory eco-route ECO_LAYOUT=$(ECO_FAULT_LAYOUT) PNR_THREADS=$(ECO_COMPARE_THREADS)
 	$(PYTHON) scripts/def_pin_order.py $(ECO_FAULT_LAYOUT)/tce_eco1.def $(ECO_FAULT_LAYOUT)/database.def
-	ECO_LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" ECO_DEF=$(ECO_FAULT_LAYOUT)/database.def \
+	ECO_LAYER_RC=$(ECO_LAYER_RC) ECO_LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" ECO_DEF=$(ECO_FAULT_LAYOUT)/database.def \
 	  ECO_ODB=$(ECO_FAULT_LAYOUT)/tce_eco1.odb ECO_NET=$(ECO_FAULT_LAYOUT)/tce_eco1.v \
 	  $(ECO_COMPARE_RUN) flow/eco_database.tcl > $(ECO_FAULT_LAYOUT)/eco_database.log 2>&1
 	@status=0; $(MAKE) --no-print-directory eco-compare-timing ECO_COMPARE_LAYOUT=$(ECO_FAULT_LAYOUT)/tce_eco1.odb \
@@ -109,3 +109,30 @@ eco-compare-fault: eco-null
 	if [ $$status -ne 0 ] && grep -q "^  leaf $(ECO_FAULT_LEAF) " $(dir $(ECO_FAULT_LAYOUT))compare/report.txt; then \
 	  echo "eco-compare-fault: the comparison fails with the planted load on $(ECO_FAULT_LEAF) (exit $$status)"; \
 	else echo "eco-compare-fault: the comparison did not find the planted load on $(ECO_FAULT_LEAF) (exit $$status)"; exit 1; fi
+
+# the change's own paths in the parasitics of a sign-off run of tce-eco1, worst per endpoint, every mode
+# and corner; fails on a negative slack
+ECO_SIGNOFF_RUN  ?= $(BUILD)/signoff/tce-eco1
+ECO_NEW_PATHS    ?= $(BUILD)/eco1/new_paths
+ECO_SIGNOFF_CORNER_slow    = SS
+ECO_SIGNOFF_CORNER_typical = TT
+ECO_SIGNOFF_CORNER_fast    = FF
+
+.PHONY: eco-new-paths
+eco-new-paths:
+	@test -f $(ECO_SIGNOFF_RUN)/layout/final.def || { echo "eco-new-paths: no sign-off layout in $(ECO_SIGNOFF_RUN)"; exit 1; }
+	@cmp -s $(ECO_SIGNOFF_RUN)/layout/final.def $(ECO_FINAL_DEF) || { echo "eco-new-paths: $(ECO_SIGNOFF_RUN) signed off another layout than $(ECO_FINAL_DEF)"; exit 1; }
+	@rm -rf $(ECO_NEW_PATHS) && mkdir -p $(ECO_NEW_PATHS)
+	@for mode in $(ECO_COMPARE_MODES); do for corner in $(VIEW_CORNERS); do \
+	  case $$corner in slow) libs="$(VIEW_LIBS_slow)"; so=SS;; typical) libs="$(VIEW_LIBS_typical)"; so=TT;; \
+	    fast) libs="$(VIEW_LIBS_fast)"; so=FF;; esac; \
+	  case $$mode in func) sdc=$(VIEW_SDC_func);; shift) sdc=$(VIEW_SDC_shift);; esac; \
+	  test -f $(ECO_SIGNOFF_RUN)/parasitics/$$so.spef || { echo "eco-new-paths: no $$so parasitics"; exit 1; }; \
+	  ECO_TIMING_LIBS="$$libs" ECO_TIMING_ODB=$(ECO_LAYOUT)/tce_eco1.odb \
+	    ECO_TIMING_SPEF=$(ECO_SIGNOFF_RUN)/parasitics/$$so.spef ECO_TIMING_SDC=$$sdc \
+	    ECO_TIMING_SPARES=$(ECO_LAYOUT)/used_spares.txt ECO_TIMING_OUT=$(ECO_NEW_PATHS)/$${mode}_$$corner.txt \
+	    $(ECO_COMPARE_RUN) flow/eco_new_paths.tcl > $(ECO_NEW_PATHS)/$${mode}_$$corner.log 2>&1 || \
+	    { echo "eco-new-paths: the $$mode $$corner session failed, see $(ECO_NEW_PATHS)/$${mode}_$$corner.log"; exit 1; }; \
+	done; done
+	$(PYTHON) scripts/eco_new_paths.py --output $(ECO_NEW_PATHS)/report.txt \
+	  --sessions $(foreach mode,$(ECO_COMPARE_MODES),$(foreach corner,$(VIEW_CORNERS),$(mode):$(corner):$(ECO_NEW_PATHS)/$(mode)_$(corner).txt))

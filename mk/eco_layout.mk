@@ -29,16 +29,26 @@ eco-change: eco-base
 	@grep -h "^change: " $(ECO_LAYOUT)/change_report.txt
 	@grep -h "^eco_change: " $(ECO_LAYOUT)/eco_change.log
 
+# the layer values of the release 1.2 database, which the read-back from DEF would otherwise lack
+ECO_LAYER_RC = $(BUILD)/eco1/layer_rc.tcl
+
+.PHONY: eco-layer-rc
+eco-layer-rc: eco-base
+	$(call run_stage,$(ECO_STAMPS)/layer_rc,$(call hash_of,flow/eco_layer_rc.tcl,$(FINAL_KEY)),\
+	  ECO_BASE_ODB=$(RESULTS)/6_final.odb ECO_LAYER_RC=$(ECO_LAYER_RC) \
+	    $(PNR_TOOL) -threads $(PNR_THREADS) -no_init -exit flow/eco_layer_rc.tcl > $(BUILD)/eco1/layer_rc.log 2>&1 && \
+	  grep "^eco_layer_rc: " $(BUILD)/eco1/layer_rc.log)
+
 # the changed nets routed alone, the GDS streamed, and the database and netlist of the change
 ECO_LAYOUT_KEY := $(call hash_of,flow/eco_route.tcl scripts/eco_splice.py tools/eco_route.mk mk/eco_route.mk \
-                    scripts/def_pin_order.py flow/eco_database.tcl eco/base_path_nets.txt,$(ECO_CHANGE_KEY))
+                    scripts/def_pin_order.py flow/eco_database.tcl flow/eco_layer_rc.tcl eco/base_path_nets.txt,$(ECO_CHANGE_KEY))
 ECO1_LAYOUT_KEY = $(ECO_LAYOUT_KEY)
 
-eco-layout: eco-change
+eco-layout: eco-change eco-layer-rc
 	$(call run_stage,$(ECO_STAMPS)/layout,$(ECO_LAYOUT_KEY),\
 	  $(MAKE) --no-print-directory eco-route && $(MAKE) --no-print-directory eco-gds && \
 	  $(PYTHON) scripts/def_pin_order.py $(ECO_FINAL_DEF) $(ECO_LAYOUT)/database.def && \
-	  ECO_LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" ECO_DEF=$(ECO_LAYOUT)/database.def \
+	  ECO_LAYER_RC=$(ECO_LAYER_RC) ECO_LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" ECO_DEF=$(ECO_LAYOUT)/database.def \
 	    ECO_ODB=$(ECO_LAYOUT)/tce_eco1.odb ECO_NET=$(ECO_LAYOUT)/tce_eco1.v \
 	    $(PNR_TOOL) -threads $(PNR_THREADS) -no_init -exit flow/eco_database.tcl > $(ECO_LAYOUT)/eco_database.log 2>&1 && \
 	  grep "^eco_database: " $(ECO_LAYOUT)/eco_database.log)
