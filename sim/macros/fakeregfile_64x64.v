@@ -1,9 +1,10 @@
-// enabled cycles of each port and edges of the write clock, summed over all instances of the shape,
+// enabled cycles of each port and edges of both clocks, summed over all instances of the shape,
 // which the testbench bounds
 package fakeregfile_64x64_use_pkg;
   longint unsigned read_enabled = 0;
   longint unsigned write_enabled = 0;
   longint unsigned write_clocks = 0;
+  longint unsigned read_clocks = 0;
 endpackage
 
 module fakeregfile_64x64 (
@@ -49,6 +50,10 @@ module fakeregfile_64x64 (
 
   always @(posedge wclk) begin
     fakeregfile_64x64_use_pkg::write_clocks++;
+  end
+
+  always @(posedge rclk) begin
+    fakeregfile_64x64_use_pkg::read_clocks++;
   end
 
 endmodule
