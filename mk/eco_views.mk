@@ -57,3 +57,17 @@ eco-check-pins:
 eco-check-spares:
 	@test -f $(ECO1_USED) || { echo "eco-check-spares: no list of spares in use $(ECO1_USED)"; exit 1; }
 	@$(MAKE) --no-print-directory check-spares SPARES_DEF=$(ECO1_DEF) USED_SPARES=$(ECO1_USED) CHECK_DIR=$(ECO1_DIR)/so
+
+# the hand-off views of the change must repeat the committed manifest in a clean rebuild; the commit line
+# differs by design
+ECO1_MANIFEST ?= eco/views_manifest.txt
+
+.PHONY: eco-check-manifest
+eco-check-manifest:
+	@test -s $(ECO1_VIEWS_DIR)/manifest.txt || { echo "FAIL  no manifest in $(ECO1_VIEWS_DIR), run make eco-views"; exit 1; }
+	@test -s $(ECO1_MANIFEST) || { echo "FAIL  no committed manifest $(ECO1_MANIFEST)"; exit 1; }
+	@grep -v '^# commit ' $(ECO1_MANIFEST) > $(ECO1_VIEWS_WORK)/manifest.expected
+	@grep -v '^# commit ' $(ECO1_VIEWS_DIR)/manifest.txt > $(ECO1_VIEWS_WORK)/manifest.found
+	@if diff $(ECO1_VIEWS_WORK)/manifest.expected $(ECO1_VIEWS_WORK)/manifest.found; then \
+	  echo "PASS  $$(grep -vc '^#' $(ECO1_VIEWS_WORK)/manifest.found) views and the database digest equal to $(ECO1_MANIFEST)"; \
+	else echo "FAIL  the views of $(ECO1_VIEWS_DIR) differ from $(ECO1_MANIFEST)"; exit 1; fi

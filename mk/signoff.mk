@@ -11,7 +11,8 @@ SDC_SHIFT     ?= constraints/tce_shift.sdc
 CI_STEPS ?= signoff-front model-test unit setup synth floorplan place signoff-early check-floorplan check-placed \
   route eco final check-routed check-final check-dont-use check-spares equivalence-final scan-shift reset-x views check-views \
   check-abstract check-withdrawn check-faults gate-faults \
-  eco-rtl eco-bench signoff-eco-front eco-layout check-gds-stamps eco-spares eco-equivalence-layout
+  eco-rtl eco-bench eco-induction eco-induction-fault signoff-eco-front eco-layout check-gds-stamps eco-spares \
+  eco-equivalence-layout eco-equivalence-fault eco-compare-timing eco-views eco-check-pins eco-check-manifest
 
 .PHONY: ci signoff signoff-front signoff-early signoff-full check-floorplan check-placed check-routed check-final \
   final-figures equivalence-final check-withdrawn check-faults check-dont-use check-spares
@@ -106,8 +107,11 @@ signoff-record:
 SIGNOFF_STEPS ?= setup synth floorplan place cts route eco final signoff-full check-floorplan check-placed \
   check-routed check-final check-dont-use check-spares equivalence-final scan-shift reset-x views check-views check-abstract \
   check-withdrawn check-faults gate-faults view-faults \
-  eco-rtl eco-bench eco-synth eco-proof eco-proof-fault eco-layout check-gds-stamps gds-stamp-faults signoff-eco eco-xor eco-spares eco-equivalence-layout eco-equivalence-fault \
-  eco-scan-shift eco-reset-x eco-views eco-check-views eco-check-abstract eco-check-pins eco-check-gds-stamps eco-faults
+  eco-rtl eco-bench eco-synth eco-proof eco-proof-fault eco-induction eco-induction-fault eco-bench-reference \
+  eco-bench-predecode eco-layout check-gds-stamps gds-stamp-faults signoff-eco eco-new-paths eco-xor eco-spares \
+  eco-equivalence-layout eco-equivalence-fault eco-compare-timing eco-compare-fault \
+  eco-scan-shift eco-reset-x eco-views eco-check-views eco-check-abstract eco-check-pins eco-check-manifest \
+  eco-check-gds-stamps eco-faults
 
 signoff:
 	$(PYTHON) scripts/ci_steps.py --make "$(MAKE)" --logs $(CHECK_DIR)/signoff $(SIGNOFF_STEPS)

@@ -426,6 +426,46 @@ def main():
                     assignment[other] = inst
                     places[other] = where(inst)
 
+    # every group keeps a free gate or flop for a later change, as the spare check asks; a group that the
+    # mapping filled gives up the gate whose move to a free spare of another group costs least
+    sizes = defaultdict(int)
+    for kind in free:
+        for inst in free[kind]:
+            sizes[SPARE.match(inst).group(1)] += 1
+
+    def group_of(inst):
+        return SPARE.match(inst).group(1)
+
+    for _ in range(len(sizes)):
+        filled = defaultdict(int)
+        for inst in assignment.values():
+            filled[group_of(inst)] += 1
+        full = sorted(group for group in filled if filled[group] >= sizes[group])
+        if not full:
+            break
+        taken = set(assignment.values())
+        best = None
+        for name in sorted(n for n in outputs if group_of(assignment[n]) == full[0]):
+            for inst in candidates[outputs[name]["kind"]]:
+                if inst in taken or not allowed(name, inst) or filled[group_of(inst)] + 1 >= sizes[group_of(inst)]:
+                    continue
+                old_inst = assignment[name]
+                before = local_cost(touched(name))
+                assignment[name] = inst
+                places[name] = where(inst)
+                cost = local_cost(touched(name)) - before
+                assignment[name] = old_inst
+                places[name] = where(old_inst)
+                if best is None or (cost, name, inst) < best:
+                    best = (cost, name, inst)
+        if best is None:
+            sys.exit(f"eco_change: the change takes every gate and flop of {full[0]}, and no gate of it can move")
+        assignment[best[1]] = best[2]
+        places[best[1]] = where(best[2])
+        print(f"eco_change: {best[1]} moved to {best[2]}, so that {full[0]} keeps a free cell")
+    else:
+        sys.exit("eco_change: spare groups stay full")
+
     # design nets for the tree references, nearest to the gate that reads them
     chosen = {}
     for gate in gates:
