@@ -19,13 +19,13 @@ tce-eco1,bench_write_hit_latency,4
 tce-eco1,cell_area_um2,11982.3
 tce-eco1,core_area_um2,32715
 tce-eco1,die_area_um2,33696.3
-tce-eco1,excepted_endpoints,4164
+tce-eco1,excepted_endpoints,4176
 tce-eco1,exceptions,14
-tce-eco1,hold_slack_ns,0.008578
+tce-eco1,hold_slack_ns,0.006636
 tce-eco1,max_delays_ns,15.69
 tce-eco1,period_ns,0.69
-tce-eco1,power_mw,36.7467
-tce-eco1,setup_slack_ns,-0.172667
-tce-eco1,synth_cells,72177
-tce-eco1,timed_endpoints,74888
-tce-eco1,wire_length_um,718964
+tce-eco1,power_mw,36.7535
+tce-eco1,setup_slack_ns,0.000862
+tce-eco1,synth_cells,72044
+tce-eco1,timed_endpoints,74894
+tce-eco1,wire_length_um,718806
