@@ -412,21 +412,46 @@ clock trunk, the pins and every placement stay as built. Revision 2 (release
 3. ``make eco-layout`` routes the changed nets alone, in a session read from
    the DEF in which every other net is held as special wiring, on M2 to M4.
    The held clock wires are widened there by their extra spacing, so that
-   new wires keep the tree's spacing rule from them. The new wiring is
-   spliced into the DEF, which is streamed to GDS, and the database and
-   netlist of the change are read back from that DEF.
+   new wires keep the tree's spacing rule from them, and on M3 and M4 every
+   held clock wire and every wire of release 1.2's worst paths
+   (``eco/base_path_nets.txt``) is widened by a track, so that no new wire
+   runs beside them. The new wiring is spliced into the DEF, which is
+   streamed to GDS without header dates, and the database and netlist of the
+   change are read back from that DEF with the layer values of the release
+   1.2 database, so that unchanged nets extract as in release 1.2.
 4. ``make eco-spares``, ``make eco-equivalence-layout``, ``make eco-xor``
    and the sign-off of ``signoff/tce-eco1.toml`` then judge the change. The
    configuration's ``[frozen]`` table holds the base layers, the pins and
    their order, the outline and every layer outside V1 to M4 to release 1.2.
 
-Revision 2 used 80 spare cells of 17 groups. Its GDS differs from release
-1.2 on V1, M2, V2, M3, V3 and M4 only (``make eco-xor``, run r72), so a chip
-that holds release 1.2 masks takes revision 2 with those six masks. The LEF
-pins of revision 2 equal those of release 1.2 (``make eco-check-pins``), and
+A gate of the change may take a spare of another kind with its inputs joined
+(an AOI21 with A1 = A2 as a NOR2, an OAI21 with A1 = A2 as a NAND2, a NAND2
+or NOR2 with both inputs joined as an inverter), and every group keeps at
+least one free gate or flop for a later change. A tap on a design net counts
+four times its wire in the mapping, so that no release 1.2 net gains a long
+stub.
+
+``make eco-null`` runs the release 1.2 DEF through the same splice and
+read-back with nothing changed, and ``make eco-compare-timing`` compares the
+changed database with it at every corner and in both modes: the clock
+arrival at every sink, release 1.2's own worst setup and hold path of each
+path group by its start and end points (``eco/base_paths.txt``), and every
+path through a cell of the change against zero. A port's budget counts from
+the register nearest the mean clock arrival, which new clock sinks can move,
+so port paths are judged with the null change's register held and the raw
+step is printed beside it. ``make eco-new-paths`` times the change's paths
+in the parasitics of a sign-off run.
+
+Release 1.3 made revision 2 with 80 spare cells of 17 groups and missed
+setup at SS by 172.7 ps (Tulear-TCE overview, section Release 1.3). Release
+1.4 makes it with 89 spare cells of 15 groups, three of the flops holding the
+command compared at the latch edge, and passes sign-off (run r85). Its GDS
+differs from release 1.2 on V1, M2, V2, M3, V3 and M4 only (``make eco-xor``),
+so a chip that holds release 1.2 masks takes revision 2 with those six
+masks. The LEF pins equal those of release 1.2 (``make eco-check-pins``), and
 the timing models are written from the changed database by ``make
-eco-views``. Revision 2 misses setup at SS by 172.7 ps on paths of the change
-and is not signed off (Tulear-TCE overview, section Release 1.3).
+eco-views``, whose manifest a clean rebuild repeats (``make
+eco-check-manifest`` against ``eco/views_manifest.txt``).
 
 A group whose gates and flop have all been used fails ``make check-spares``
 as empty. With ``USED_SPARES`` the check counts the listed spares as logic

@@ -235,6 +235,21 @@ set. The flag is set on ``disabled_seen``, kept until a write of 1 to bit 0
 while no set comes in the same cycle, and the realm loads on ``disabled_seen``
 while the flag is clear or being cleared.
 
+Release 1.4 builds the same revision in the form of its metal change, given
+by a second patch (``eco/predecode.patch``) applied over the first. Three
+more flops on the free-running clock compare the held access as the core
+latches it, each with the core reset in its D: ``id_execute`` for a command to
+0x000, ``realm_fault_execute`` for a command to 0x060, and
+``clear_realm_fault`` for a write to 0x060 with ``wdata[0]`` set. Each is set
+through the execute cycle of its command and equals the execute state and its
+compare of the command registers in every reachable state, so the clear of
+the flag is a flop. The read-data register keeps the release 1.2 read value
+and hold in front of its D, and revision 2 is applied after it: bit 0 drops
+the revision 1 ID bit and takes the flag, bit 1 takes the revision 2 ID bit,
+and bits 8 to 13 take the realm while the flag is set. The release 1.3 form
+stays the functional reference, and the two forms are proved equal (Tulear-TCE
+verification, section Revision 2).
+
 Internal signals between the clusters
 -------------------------------------
 

@@ -388,6 +388,62 @@ cones, because a difference that the cut alone creates would otherwise pass
 for the planted one, and the planted copy must be shown to differ. Any other
 verdict, a failed step or a time-out after ``ECO_FAULT_BUDGET`` seconds fails
 the target.
+Release 1.4 builds revision 2 in the form of its metal change, with three
+predecoded flops (Tulear-TCE specification, section Revision 2). The release
+1.3 variant stays the functional reference: ``make eco-proof`` still holds it
+against release 1.2, and ``make eco-bench-reference`` runs every run of the
+variant bench on it with the simulator. ``make eco-induction`` proves the
+register block of the release 1.4 variant equal to that of the release 1.3
+variant by k-induction from the reset. The two blocks are renamed into one
+miter whose assertions keep every shared register equal, each predecoded
+flop equal to the execute state and its compare of the command registers,
+and the outputs equal. Both clocks are free inputs, so their edges come in
+any order or together, and the resets are held until each clock has risen
+twice. The new flops power up unknown and clear only at the first reset
+edge, when the read-data register already loads, so the read-data register
+is compared from the first command on and ``reg_rdata`` from the first
+acknowledge; neither is read before then. The other sources of the two
+variants are checked byte for byte equal first. The equivalence checker gave
+no answer on this pair in modes reset, replace, twoway and settled (the
+three flops have no partner), so SymbiYosys stands in for this step. ``make
+eco-induction-fault`` compares the ID flop with 0x004 in a copy and must end
+in a counterexample.
+
+The core-reset run lands a core reset on the latch edge of a read and of a
+write of 1 to 0x000 and to 0x060, and then checks the ID and that FAULT is
+clear. ``make eco-bench-predecode`` runs the variant bench on the release 1.4
+variant with the define ``TCE_PREDECODE``, which binds a checker of the
+invariant into the register block; the define stays out of the design
+description, because the sign-off command refuses a bench that reaches
+inside the design. A copy with the ID flop compared to another address fails
+5 of the 12 runs, and one without the reset in its D fails all 12.
+
+A second mutant draw (seed 2) on the release 1.4 variant left eight
+survivors in logic outside the change. Five got tests in
+``eco/tb_tests.patch``, applied after the variant bench's own patch: the
+victim choice of a miss right behind a hit (``ahead_set`` and the PLRU touch,
+tagstore run), the list links and write flags of every ID with heads and
+joiners from different halves of the IDs (miss run, where a read replayed as
+a write eats a write credit until the block stops), a write raced against a
+KEY3 commit at eight clock offsets (regs run, the drain wait), and no
+register-file clock edge in a cycle without a due access (every run, the
+read gate of the key memory). Two are equivalent: a slot in REPLAY taken as
+free only matters on a miss, and no miss reaches the tag stage while a slot
+replays; and the retry list's busy bit in ``burst_start`` matters only when
+``kick`` is high with the retry list empty, which happens two edges after the
+pop that emptied a slot's list, when a lookup is already in flight. The
+gating bound for ``flush_req`` inverted in ``flush_start`` needs a counting
+model of the clock-gate cell in the sign-off's simulation, which would
+replace the library's model in every sign-off simulation, so it stays a
+listed survivor: in a scratch copy with such a model the mutant failed 4 of
+the 12 runs.
+
+``make eco-compare-timing`` times the changed database against a null change,
+the release 1.2 DEF through the same splice and read-back, one mode and
+corner a session (integration notes, section Spare cells). ``make
+eco-compare-fault`` puts a spare input on a clock leaf outside the change and
+must see the comparison fail, and it does.
+
 ``make check-spares`` with ``USED_SPARES`` counts the listed spares as logic
 and fails on a listed spare with an input on its tie net or floating, and on
 an unlisted spare that changed; five bad inputs are in ``make check-faults``.

@@ -164,6 +164,24 @@ r74    22ce118     CI script on a fresh clone:     CI                           
 r75    2de1650     make signoff on that clone: 43  sign-off      -172.7   -878     +8.6               0     84,127   11,982
                    of 43 steps, tce PASS,
                    tce-eco1 OPEN
+r76    work tree   release 1.4: predecode at the   sign-off      -108.8   -467     +8.6               0     84,127   11,982
+                   latch, read terms from flops
+r77    work tree   taps kept short, reset from a   sign-off      -90.6    -160     +8.6               0     84,127   11,982
+                   leaf beside the register map
+r78    work tree   FAULT reads split per column    sign-off      -0.3     -0.3     +8.6               0     84,127   11,982
+                   of REALM groups
+r79    work tree   reset last in the predecode,    sign-off      -15.9    -15.9    +6.6               0     84,127   11,982
+                   wires a track off clocks (M3+)
+r80    work tree   also off release 1.2's worst    comparison                                         0     84,127   11,982
+                   paths: clocks 0.247 ps
+r81    work tree   two tracks off clocks: clocks   sign-off      -2.6     -2.6     +6.7               0     84,127   11,982
+                   0.254 ps, dropped
+r82    0cbc474     FAULT in the middle group,      sign-off      +2.2     0.0      +6.5               0     84,127   11,982
+                   layer values of release 1.2
+r83    work tree   free cell kept by annealing:    sign-off      -1.8     -1.8     +6.5               0     84,127   11,982
+                   read merges moved, dropped
+r84    d3c714b     free cell kept by moving one    sign-off      +0.9     0.0      +6.6               0     84,127   11,982
+                   gate: release 1.4 layout
 =====  ==========  ==============================  ============  =======  =======  =======  ========  ====  =======  ========
 
 Runs r05 and r06 are timed with propagated clocks after the tree and repair,

@@ -31,14 +31,14 @@ def main():
                 row[key] = (value, start)
     if not table:
         sys.exit("eco-new-paths: no path through the change")
-    header = "endpoint".ljust(48) + "".join(f"{m[:4]} {c} {'setup' if k == 'max' else 'hold'}".rjust(18) for m, c, k in columns)
+    header = "endpoint".ljust(48) + "".join(f"{m[:4]} {c} {'setup' if k == 'max' else 'hold'}".rjust(20) for m, c, k in columns)
     lines = ["# slack (ps) of the worst path through the change into each endpoint, by mode, corner and check", header]
     worst = {}
     for end in sorted(table):
         cells = []
         for column in columns:
             value = table[end].get(column)
-            cells.append(f"{value[0]:18.1f}" if value else "-".rjust(18))
+            cells.append(f"{value[0]:20.1f}" if value else "-".rjust(20))
             if value and (column not in worst or value[0] < worst[column][0]):
                 worst[column] = (value[0], end)
         lines.append(end[:47].ljust(48) + "".join(cells))
