@@ -66,8 +66,16 @@ ECO1_MANIFEST ?= eco/views_manifest.txt
 eco-check-manifest:
 	@test -s $(ECO1_VIEWS_DIR)/manifest.txt || { echo "FAIL  no manifest in $(ECO1_VIEWS_DIR), run make eco-views"; exit 1; }
 	@test -s $(ECO1_MANIFEST) || { echo "FAIL  no committed manifest $(ECO1_MANIFEST)"; exit 1; }
-	@grep -v '^# commit ' $(ECO1_MANIFEST) > $(ECO1_VIEWS_WORK)/manifest.expected
+	@grep -v '^# commit \|^# written ' $(ECO1_MANIFEST) > $(ECO1_VIEWS_WORK)/manifest.expected
 	@grep -v '^# commit ' $(ECO1_VIEWS_DIR)/manifest.txt > $(ECO1_VIEWS_WORK)/manifest.found
 	@if diff $(ECO1_VIEWS_WORK)/manifest.expected $(ECO1_VIEWS_WORK)/manifest.found; then \
 	  echo "PASS  $$(grep -vc '^#' $(ECO1_VIEWS_WORK)/manifest.found) views and the database digest equal to $(ECO1_MANIFEST)"; \
 	else echo "FAIL  the views of $(ECO1_VIEWS_DIR) differ from $(ECO1_MANIFEST)"; exit 1; fi
+
+# the timing models of the change against those of release 1.2, table by table; a table in one model
+# only fails, a difference is printed
+.PHONY: eco-compare-views
+eco-compare-views:
+	@for model in $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(call view_model,$(mode),$(corner)))); do \
+	  $(PYTHON) scripts/compare_liberty.py $(VIEWS_DIR)/$$model.lib $(ECO1_VIEWS_DIR)/$$model.lib || exit 1; \
+	done

@@ -110,7 +110,7 @@ SIGNOFF_STEPS ?= setup synth floorplan place cts route eco final signoff-full ch
   eco-rtl eco-bench eco-synth eco-proof eco-proof-fault eco-induction eco-induction-fault eco-bench-reference \
   eco-bench-predecode eco-layout check-gds-stamps gds-stamp-faults signoff-eco eco-new-paths eco-xor eco-spares \
   eco-equivalence-layout eco-equivalence-fault eco-compare-timing eco-compare-fault \
-  eco-scan-shift eco-reset-x eco-views eco-check-views eco-check-abstract eco-check-pins eco-check-manifest \
+  eco-scan-shift eco-reset-x eco-views eco-check-views eco-check-abstract eco-check-pins eco-check-manifest eco-compare-views \
   eco-check-gds-stamps eco-faults
 
 signoff:
