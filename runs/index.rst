@@ -182,6 +182,10 @@ r83    work tree   free cell kept by annealing:    sign-off      -1.8     -1.8  
                    read merges moved, dropped
 r84    d3c714b     free cell kept by moving one    sign-off      +0.9     0.0      +6.6               0     84,127   11,982
                    gate: release 1.4 layout
+r85    d3c714b     make signoff-eco-record on      sign-off      +0.9     0.0      +6.6               0     84,127   11,982
+                   r84: tce-eco1 PASS, 29 passed
+r86    5e4951b     M2 clock wires also a track     sign-off      +0.9     0.0      +6.5               0     84,127   11,982
+                   off, away from pins: 0.283 ps
 =====  ==========  ==============================  ============  =======  =======  =======  ========  ====  =======  ========
 
 Runs r05 and r06 are timed with propagated clocks after the tree and repair,
@@ -227,3 +231,9 @@ Runs r59 to r73 are runs of the sign-off command on the changed layout of
 r71, frozen checks. Their overflow is blank because the change routes
 without global-route overflow figures of its own, and their cells and area
 are the release 1.2 layout's, which the change keeps.
+
+Release 1.4 has its change trials and whole runs in ``r76_r88_release14``.
+Runs r76 to r84 and r86 are the sign-off command's slack and electrical
+checks on the changed layout of ``tce-eco1`` (r80 ran only the comparison
+with the null change, whose clock figure the change column gives), and r85
+is its whole run. Cells and area are the release 1.2 layout's.

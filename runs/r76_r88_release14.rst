@@ -17,13 +17,13 @@ The predecode and its proof
 change. Three flops on the free-running clock load at the latch edge, each
 with the core reset in its D:
 
-======================  ===========================================  ====================
-Flop                    Set through the execute cycle of             Spare flop
-======================  ===========================================  ====================
-``id_execute``          a command to 0x000                           spare_g00_02_dff_0
-``realm_fault_execute`` a command to 0x060                           spare_g02_03_dff_0
-``clear_realm_fault``   a write to 0x060 with ``wdata[0]`` set       spare_g01_03_dff_0
-======================  ===========================================  ====================
+=========================  ===========================================  ====================
+Flop                       Set through the execute cycle of             Spare flop
+=========================  ===========================================  ====================
+``id_execute``             a command to 0x000                           spare_g00_02_dff_0
+``realm_fault_execute``    a command to 0x060                           spare_g02_03_dff_0
+``clear_realm_fault``      a write to 0x060 with ``wdata[0]`` set       spare_g01_03_dff_0
+=========================  ===========================================  ====================
 
 The read-data register keeps the release 1.2 read value and hold in front of
 its D. Bit 0 is that value with the ID term cleared, ORed with the FAULT
@@ -127,6 +127,7 @@ r81   two tracks off clock wires                   -2.6 ps     clocks 0.254 ps, 
 r82   FAULT in the middle group, layer values      +2.2 ps     a group filled
 r83   free cell kept inside the annealing          -1.8 ps     read merges moved, dropped
 r84   free cell kept by moving one gate            +0.9 ps     release layout
+r86   M2 clock wires a track off, not at pins      +0.9 ps     clocks 0.283 ps, dropped
 ====  ===========================================  ==========  ===========================
 
 Setup is the sign-off command's slack and electrical checks on each layout
@@ -146,6 +147,17 @@ values of the release 1.2 database (``flow/eco_layer_rc.tcl``), and the null
 change then times exactly as release 1.2 on every compared path (null minus
 1.2 is 0.000 ps), where before it read up to 7.3 ps apart. The views of the
 change therefore keep release 1.2's timing on unchanged paths.
+
+Run r86 tried the fourth clearance on r84 in a build of its own: held clock
+wires on M2 grown by a track too, except within 1 um of a pin of a changed
+net. It routed clean and signed off the same slack, and the clock figure
+fell only to 0.283 ps at SS with 540 sinks over 0.1 ps, so it was dropped. An
+extraction of r84 with every coupling kept, and again with the changed nets'
+wiring of one layer removed, showed why: the changed M2 wiring adds at most
+0.011 fF to any clock net, most of the rest comes from changed M3 wires two
+tracks from clock M3 and from changed M3 and M4 wires crossing clock wires
+on the next layer, and about 2.3 ps per fF along a gated branch at SS means
+that 0.1 ps allows about 0.04 fF on a whole branch.
 
 ``make eco-compare-timing`` on r84 (one session per mode and corner, the
 views' extraction):
