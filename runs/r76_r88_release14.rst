@@ -59,7 +59,7 @@ as a NOR2, an OAI21 with A1 = A2 as a NAND2, a NAND2 or NOR2 with both inputs
 joined as an inverter), so the spares used are 15 NAND2, 27 NOR2, 9
 inverters, 10 buffers, 12 AOI21, 6 OAI21 and 10 flops. The data inputs of 8
 read-data flops moved onto spare outputs, and 145 nets changed. No cell was
-added, removed, moved or resized. ``runs/r84_change.txt`` lists each spare
+added, removed, moved or resized. ``runs/r84_r85_reports.txt`` holds excerpts of the reports, and ``runs/r84_change.txt`` lists each spare
 cell, its group and its new connections, as the stage wrote them.
 
 The groups were chosen before the mapping. The eight read merges take the
