@@ -186,6 +186,8 @@ r85    d3c714b     make signoff-eco-record on      sign-off      +0.9     0.0   
                    r84: tce-eco1 PASS, 29 passed
 r86    5e4951b     M2 clock wires also a track     sign-off      +0.9     0.0      +6.5               0     84,127   11,982
                    off, away from pins: 0.283 ps
+r87    8d121fa     second mutant draw (seed 2) on  sign-off                                           0     84,127   11,982
+                   the final bench: 29/30, 19/20
 =====  ==========  ==============================  ============  =======  =======  =======  ========  ====  =======  ========
 
 Runs r05 and r06 are timed with propagated clocks after the tree and repair,
@@ -232,7 +234,7 @@ r71, frozen checks. Their overflow is blank because the change routes
 without global-route overflow figures of its own, and their cells and area
 are the release 1.2 layout's, which the change keeps.
 
-Release 1.4 has its change trials and whole runs in ``r76_r88_release14``.
+Release 1.4 has its change trials and whole runs in ``r76_r90_release14``.
 Runs r76 to r84 and r86 are the sign-off command's slack and electrical
 checks on the changed layout of ``tce-eco1`` (r80 ran only the comparison
 with the null change, whose clock figure the change column gives), and r85

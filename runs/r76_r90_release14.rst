@@ -1,4 +1,4 @@
-Runs r76 to r88: release 1.4, revision 2 closed in metal
+Runs r76 to r90: release 1.4, revision 2 closed in metal
 =========================================================
 
 Release 1.4 is revision 2 of the block on the release 1.2 database and its
@@ -207,6 +207,18 @@ than the sign-off command (r83, ``core_rdata[8]``: -19.0 against -1.8 ps),
 and the views' extraction of the comparison reads the ID flop's path at
 -19.4 ps, so the sign-off command's slack (+0.9 ps, no path of the change
 among the worst) is the figure of record.
+
+Mutants
+-------
+
+The sign-off mutation check of r85 caught 29 of 30 and 18 of 20 (release
+1.3: 29 of 30 and 18 of 20). The same check with the second draw (``--seed
+2``, run r87) on the final bench caught 29 of 30 and 19 of 20, where the
+bench without ``eco/tb_tests.patch`` caught 26 of 30 and 16 of 20. Its two
+survivors, a slot in REPLAY taken as free and the retry list's busy bit in
+``burst_start`` stuck at 1, are equivalent for the reasons in the
+Tulear-TCE verification, section Revision 2. The first draw's three survivors
+stay as in release 1.3.
 
 What failed or went unchecked
 -----------------------------
