@@ -220,6 +220,17 @@ survivors, a slot in REPLAY taken as free and the retry list's busy bit in
 Tulear-TCE verification, section Revision 2. The first draw's three survivors
 stay as in release 1.3.
 
+Clean rebuilds
+--------------
+
+The CI script on a fresh clone of commit 84f0a5b with an empty HOME (run r88)
+passed 40 of 40 steps in 28 minutes, one of them standing open as listed
+(``eco-compare-timing``, on the clock arrivals). It rebuilt the release 1.2
+database with the digest of the release 1.2 manifest, made the changed DEF
+of r84 byte for byte, proved it equal to the release 1.4 variant (162 s),
+decided the planted connection in 56 s, and its views repeated every digest
+of ``eco/views_manifest.txt``.
+
 What failed or went unchecked
 -----------------------------
 
