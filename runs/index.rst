@@ -189,7 +189,7 @@ r86    5e4951b     M2 clock wires also a track     sign-off      +0.9     0.0   
 r87    8d121fa     second mutant draw (seed 2) on  sign-off                                           0     84,127   11,982
                    the final bench: 29/30, 19/20
 r88    84f0a5b     CI script on a fresh clone:     CI                                                 0     84,127   11,982
-                   40 of 40 steps, one open
+                   39 passed, 1 open, 0 failed
 =====  ==========  ==============================  ============  =======  =======  =======  ========  ====  =======  ========
 
 Runs r05 and r06 are timed with propagated clocks after the tree and repair,

@@ -224,8 +224,8 @@ Clean rebuilds
 --------------
 
 The CI script on a fresh clone of commit 84f0a5b with an empty HOME (run r88)
-passed 40 of 40 steps in 28 minutes, one of them standing open as listed
-(``eco-compare-timing``, on the clock arrivals). It rebuilt the release 1.2
+ran 40 steps in 28 minutes: 39 passed, one stood open as listed
+(``eco-compare-timing``, on the clock arrivals), and none failed. It rebuilt the release 1.2
 database with the digest of the release 1.2 manifest, made the changed DEF
 of r84 byte for byte, proved it equal to the release 1.4 variant (162 s),
 decided the planted connection in 56 s, and its views repeated every digest
