@@ -360,9 +360,9 @@ request never misses, so it is never replayed); the flush compare of
 in the flush state; and ``flush_req`` inverted in ``flush_start`` changes only
 the gate's power because the flush line is already 0 while the flush machine
 is idle. The sign-off mutation check of ``tce-eco1`` caught 29 of 30 and 18
-of 20 (run r73), coverage is 100% of 1,010 lines and 459 branches, and a
-draw with another seed left 8 survivors in logic outside the change that
-were not analysed.
+of 20 in release 1.3 (run r73) and again in release 1.4 (run r85), where
+coverage is 100% of 1,018 lines and 460 branches. The second draw's
+survivors are analysed below.
 
 ``make eco-proof`` proves, in both directions, that the revision 2 RTL equals
 the release 1.2 RTL once the read data of addresses 0x000 and 0x060 is masked
@@ -419,7 +419,8 @@ inside the design. A copy with the ID flop compared to another address fails
 5 of the 12 runs, and one without the reset in its D fails all 12.
 
 A second mutant draw (seed 2) on the release 1.4 variant left eight
-survivors in logic outside the change. Five got tests in
+survivors in logic outside the change (26 of 30 and 16 of 20 caught); with
+the tests below it catches 29 of 30 and 19 of 20 (run r87). Five got tests in
 ``eco/tb_tests.patch``, applied after the variant bench's own patch: the
 victim choice of a miss right behind a hit (``ahead_set`` and the PLRU touch,
 tagstore run), the list links and write flags of every ID with heads and
