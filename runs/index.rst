@@ -190,6 +190,8 @@ r87    8d121fa     second mutant draw (seed 2) on  sign-off                     
                    the final bench: 29/30, 19/20
 r88    84f0a5b     CI script on a fresh clone:     CI                                                 0     84,127   11,982
                    39 passed, 1 open, 0 failed
+r89    4a80c6e     make signoff on that clone: 54  sign-off      +0.9     0.0      +6.6               0     84,127   11,982
+                   passed, 1 open, both PASS
 =====  ==========  ==============================  ============  =======  =======  =======  ========  ====  =======  ========
 
 Runs r05 and r06 are timed with propagated clocks after the tree and repair,

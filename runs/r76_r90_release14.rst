@@ -231,6 +231,16 @@ of r84 byte for byte, proved it equal to the release 1.4 variant (162 s),
 decided the planted connection in 56 s, and its views repeated every digest
 of ``eco/views_manifest.txt``.
 
+``make signoff`` on that clone, pulled to commit 4a80c6e (run r89), ran 55
+steps in 68 minutes: 54 passed, ``eco-compare-timing`` stood open as in CI,
+and none failed. The sign-off command gave SIGNOFF PASS for ``tce`` (28
+passed, record 17 of 17) and for ``tce-eco1`` (29 passed, record 17 of 17)
+with the figures of r85. ``make eco-proof`` was EQUIVALENT both ways (12 and
+22 s) and its planted case NOT-EQUIVALENT both ways, the induction passed
+and its planted case failed, the project's equivalence of the changed
+database passed in 141 s, the XOR listed V1, M2, V2, M3, V3 and M4, and the
+views of the change repeated the committed manifest a second time.
+
 What failed or went unchecked
 -----------------------------
 
