@@ -192,6 +192,8 @@ r88    84f0a5b     CI script on a fresh clone:     CI                           
                    39 passed, 1 open, 0 failed
 r89    4a80c6e     make signoff on that clone: 54  sign-off      +0.9     0.0      +6.6               0     84,127   11,982
                    passed, 1 open, both PASS
+r90    3e83f66     signoff run --release for tce   sign-off      +0.9     0.0      +6.6               0     84,127   11,982
+                   and tce-eco1: both PASS
 =====  ==========  ==============================  ============  =======  =======  =======  ========  ====  =======  ========
 
 Runs r05 and r06 are timed with propagated clocks after the tree and repair,

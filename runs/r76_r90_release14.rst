@@ -241,6 +241,10 @@ and its planted case failed, the project's equivalence of the changed
 database passed in 141 s, the XOR listed V1, M2, V2, M3, V3 and M4, and the
 views of the change repeated the committed manifest a second time.
 
+``signoff run --release`` in the working build at commit 3e83f66 (run r90)
+passed for both configurations with nothing open and the lock compared:
+SIGNOFF PASS for ``tce`` with 29 checks passed and for ``tce-eco1`` with 30.
+
 What failed or went unchecked
 -----------------------------
 
