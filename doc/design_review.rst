@@ -4,7 +4,9 @@ Design review
 The plan was reviewed before design work by reviewers who worked concrete
 cases through it. A second reading of the plan added cases D1 to D6,
 writing the specification added E1, and the protocol models added M1 and M2. The
-clock-gating plan of release 1.2 was reviewed in the same way (G1 to G5). Each
+clock-gating plan of release 1.2 was reviewed in the same way (G1 to G5), and
+so was the plan of release 1.4, revision 2 closed at timing in metal (F1 to
+F4). Each
 row gives the failing case, its
 severity, the fix, and the test or run that covers it. Bench runs are named by
 their plusargs (``+test=NAME``) and protocol models by their file under
@@ -212,3 +214,48 @@ their plusargs (``+test=NAME``) and protocol models by their file under
        routing, until several seeds in a row add none, and the windows left
        are listed with their reason.
      - ``make drc-windows`` on the release 1.2 layout
+   * - F1
+     - The predecoded flops break the proof that only two reads changed. The
+       proof masks the reads of 0x000 and 0x060 and cuts the registers, so new
+       terms fed by flops without a partner in release 1.2 are free there, and
+       a core reset on the latch edge would leave a predecoded flop set while
+       the execute state is not.
+     - high
+     - The release 1.3 variant stays the reference of ``make eco-proof`` and
+       of the variant bench. The release 1.4 variant, in the form of the
+       change, is proved equal to it by induction with the invariant that
+       each predecoded flop equals the execute state and its compare, and
+       each predecoded flop takes the core reset in its D.
+     - ``make eco-induction`` and its planted case; ``+test=core_reset``
+       with resets on the latch edge; ``make eco-bench-predecode`` (run r89)
+   * - F2
+     - The change does not shrink, so the groups beside the register map
+       still cannot hold it, and the REALM bits' terms cross 60 to 90 um on
+       x1 legs, which broke the slew limit in release 1.3.
+     - medium
+     - The change is counted by cell kind and group before mapping, the
+       groups are chosen for each part, long legs take spare BUFx2 drivers,
+       and a gate may take a spare of another kind with its inputs joined.
+     - the count in ``runs/r84_change.txt``; electrical of ``tce-eco1``
+       (run r85)
+   * - F3
+     - The crossing's slack was measured without the new compare, which can
+       become the group's worst path, so a comparison of each group's worst
+       path against the null change misses the 1 ps target by construction.
+     - medium
+     - The compare takes four levels in the groups beside the held
+       registers. The comparison finds release 1.2's own worst path of each
+       group by its start and end points, and new paths are timed on their
+       own against zero.
+     - ``make eco-compare-timing`` and ``make eco-compare-fault``; ``make
+       eco-new-paths`` (runs r84, r85)
+   * - F4
+     - Flipping the ID bits with an XOR adds a gate level, and the spare kit
+       has no XOR, so bit 0 would pass three x1 levels after a multiplexer
+       that leaves about 100 ps at SS.
+     - medium
+     - The ID value at 0x000 is known, so bit 0 is the old value with the ID
+       term cleared and bit 1 the old value ORed with it, in the RTL and in
+       the change.
+     - the change's paths into ``core_rdata`` bits 0 and 1 in ``make
+       eco-new-paths`` (+101.8 and +118.6 ps at SS, run r85)
