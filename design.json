@@ -55,6 +55,9 @@
       "tb/tce_tb.sv"
     ],
     "inc": [],
+    "defines": {
+      "TCE_ID": "32'h54434502"
+    },
     "data": [
       "tests/cases/tweak_vectors.txt"
     ],

@@ -125,6 +125,8 @@ module tce #(
   logic [6:0]   pending_count;
   logic         err_id_reuse;
   logic         err_bad_type;
+  logic         disabled_seen;
+  logic [5:0]   disabled_realm;
   logic         key_we;
   logic [5:0]   key_wr_realm;
   logic [127:0] key_wr_data;
@@ -180,7 +182,9 @@ module tce #(
     .flush_done     (flush_done),
     .pending_count  (pending_count),
     .err_id_reuse   (err_id_reuse),
-    .err_bad_type   (err_bad_type)
+    .err_bad_type   (err_bad_type),
+    .disabled_seen  (disabled_seen),
+    .disabled_realm (disabled_realm)
   );
 
   tce_tweak #(
@@ -271,6 +275,8 @@ module tce #(
     .pending_count  (pending_count),
     .err_id_reuse   (err_id_reuse),
     .err_bad_type   (err_bad_type),
+    .disabled_seen  (disabled_seen),
+    .disabled_realm (disabled_realm),
     .key_we         (key_we),
     .key_wr_realm   (key_wr_realm),
     .key_wr_data    (key_wr_data)

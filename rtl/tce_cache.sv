@@ -58,7 +58,10 @@ module tce_cache (
   output logic         flush_done,
   output logic [6:0]   pending_count,
   output logic         err_id_reuse,
-  output logic         err_bad_type
+  output logic         err_bad_type,
+
+  output logic         disabled_seen,
+  output logic [5:0]   disabled_realm
 );
 
   // ingress register
@@ -366,7 +369,9 @@ module tce_cache (
     .rd_admit       (rd_admit),
     .rd_admit_id    (rd_admit_id),
     .ts_free        (ts_free),
-    .ts_free_id     (ts_free_id)
+    .ts_free_id     (ts_free_id),
+    .disabled_seen  (disabled_seen),
+    .disabled_realm (disabled_realm)
   );
 
   tce_mem_port u_mem_port (

@@ -32,7 +32,10 @@ module tce_check (
   input  logic [5:0]  rd_admit_id,
 
   output logic        ts_free,
-  output logic [5:0]  ts_free_id
+  output logic [5:0]  ts_free_id,
+
+  output logic        disabled_seen,
+  output logic [5:0]  disabled_realm
 );
 
   localparam logic [1:0] TYPE_READ  = 2'd0;
@@ -94,6 +97,10 @@ module tce_check (
     wq_tags      <= tags;
     wq_realm     <= s2_realm;
   end
+
+  // a lookup that ends with the disabled verdict, for the register map
+  assign disabled_seen  = s2_done & s2_disabled;
+  assign disabled_realm = s2_realm;
 
   assign n_wv_valid = s3_valid;
   assign wq_push    = s3_valid & (s3_type == TYPE_WRITE);
