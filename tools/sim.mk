@@ -23,3 +23,6 @@ GATE_SIM_TOP     = --top
 
 # the variant bench, one run a call
 ECO_BENCH_SIM = $(SIM_TOOL) sim --threads $(SIM_THREADS) --timescale 1ns/1ps --top tce_tb --seed 1
+
+# the second top-level bench, one run a call
+TOP_BENCH_SIM = $(SIM_TOOL) sim --threads $(SIM_THREADS) --timescale 1ns/1ps -f tests/top/top.f --top tce_top_tb --seed 1
