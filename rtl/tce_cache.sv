@@ -129,6 +129,7 @@ module tce_cache (
   logic         replay_grant;
   logic         plan_replay;
   logic         hold_ready;
+  logic         s1_defer;
 
   // pending bits
   logic [63:0] pending;
@@ -263,6 +264,7 @@ module tce_cache (
     .s1_id            (s1_id),
     .s1_type          (s1_type),
     .s1_miss          (s1_miss),
+    .s1_defer         (s1_defer),
     .victim_way       (victim_way),
     .victim_any       (victim_any),
     .victim_dirty     (victim_dirty),
@@ -293,6 +295,7 @@ module tce_cache (
     .s1_id            (s1_id),
     .s1_type          (s1_type),
     .s1_miss          (s1_miss),
+    .s1_defer         (s1_defer),
     .victim_way       (victim_way),
     .victim_any       (victim_any),
     .victim_dirty     (victim_dirty),

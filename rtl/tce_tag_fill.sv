@@ -14,6 +14,7 @@ module tce_tag_fill (
   input  logic [5:0]   s1_id,
   input  logic [1:0]   s1_type,
   input  logic         s1_miss,
+  output logic         s1_defer,
   input  logic [1:0]   victim_way,
   input  logic         victim_any,
   input  logic         victim_dirty,
@@ -196,6 +197,53 @@ module tce_tag_fill (
       kick <= (|slot_release) | (kick & list_busy[RETRY] & ~burst_start);
     end
   end
+
+  // a hit joins the retry list as a miss does while the list holds an id of its set, so that no
+  // request overtakes an older one of its line that waits there; a slot's own waiters are older than
+  // every id in the list and never wait
+  logic slot_replay_plan;
+  logic slot_replay_s0;
+  logic slot_replay_s1;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_replay_plan <= 1'b0;
+      slot_replay_s0   <= 1'b0;
+      slot_replay_s1   <= 1'b0;
+    end else begin
+      slot_replay_plan <= replay_grant & ~replay_burst;
+      slot_replay_s0   <= slot_replay_plan;
+      slot_replay_s1   <= slot_replay_s0;
+    end
+  end
+
+  // the sets with an id in the retry list, cleared when the burst takes the whole list
+  logic [63:0] retry_sets;
+  logic        retry_append;
+  logic        retry_sets_clk;
+
+  assign retry_append = s1_miss & to_retry;
+
+  tce_clock_gate #(.DRIVE(4)) u_retry_sets_gate (
+    .clk         (clk),
+    .enable      (retry_append | burst_start | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (retry_sets_clk)
+  );
+
+  always_ff @(posedge retry_sets_clk) begin
+    if (!rst_n || burst_start) begin
+      retry_sets <= '0;
+    end else begin
+      for (int set = 0; set < 64; set++) begin
+        if (retry_append && line[5:0] == 6'(set)) begin
+          retry_sets[set] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  assign s1_defer = retry_sets[line[5:0]] & ~slot_replay_s1;
 
   // list updates
   logic       pop_last;
@@ -719,6 +767,12 @@ module tce_tag_fill (
       (s1_miss & replay_grant) |-> (target != replay_list);
   endproperty
   assert property (append_and_pop_apart);
+
+  property slot_replay_hits;
+    @(posedge clk) disable iff (!rst_n)
+      (s1_lookup & slot_replay_s1) |-> !s1_miss;
+  endproperty
+  assert property (slot_replay_hits);
 
   property burst_start_quiet;
     @(posedge clk) disable iff (!rst_n)

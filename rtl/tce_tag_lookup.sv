@@ -34,6 +34,7 @@ module tce_tag_lookup (
   output logic [5:0]   s1_id,
   output logic [1:0]   s1_type,
   output logic         s1_miss,
+  input  logic         s1_defer,
   output logic [1:0]   victim_way,
   output logic         victim_any,
   output logic         victim_dirty,
@@ -179,10 +180,14 @@ module tce_tag_lookup (
     assign hit[w] = s1_lookup & valid_row[w] & (tag_rdata[w][22:0] == s1_addr[39:17]);
   end
 
-  assign hit_any = |hit;
-  assign hit_way = {hit[3] | hit[2], hit[3] | hit[1]};
-  assign s1_miss = s1_lookup & ~s1_disabled & ~hit_any;
-  assign done    = s1_lookup & (hit_any | s1_disabled);
+  // a deferred hit goes to the retry list as a miss does, and leaves the line untouched
+  logic hit_taken;
+
+  assign hit_any   = |hit;
+  assign hit_way   = {hit[3] | hit[2], hit[3] | hit[1]};
+  assign hit_taken = hit_any & ~s1_defer;
+  assign s1_miss   = s1_lookup & ~s1_disabled & ~hit_taken;
+  assign done      = s1_lookup & (hit_taken | s1_disabled);
 
   // words and slots, with forwarding from the tag store at its write
   logic        forward;
@@ -246,7 +251,7 @@ module tce_tag_lookup (
   // hit stage register
   logic store_next;
 
-  assign store_next = s1_lookup & (s1_type == TYPE_STORE) & ~s1_disabled & hit_any;
+  assign store_next = s1_lookup & (s1_type == TYPE_STORE) & ~s1_disabled & hit_taken;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -334,7 +339,7 @@ module tce_tag_lookup (
       s2_touch <= 1'b0;
     end else begin
       s2_evict <= evict;
-      s2_touch <= hit_any;
+      s2_touch <= hit_taken;
     end
   end
 

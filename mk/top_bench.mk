@@ -1,0 +1,21 @@
+# second top-level bench: tag order and sustained rate
+TOP_BENCH_DIR ?= $(BUILD)/top
+TOP_RETURN    ?= 135
+
+.PHONY: top-order top-rate
+
+# $(1) log, $(2) plusargs
+define top_bench
+	@mkdir -p $(TOP_BENCH_DIR)
+	@status=0; $(TOP_BENCH_SIM) $(2) > $(1) 2>&1 || status=$$?; \
+	grep "^order\|^rate\|^FIGURE\|^BENCH" $(1); \
+	echo "exit $$status, log $(1)"; \
+	[ $$status -eq 0 ] && tail -5 $(1) | grep -q "^BENCH PASS"
+endef
+
+top-order:
+	$(call top_bench,$(TOP_BENCH_DIR)/order.log,+test=order)
+
+# data reads answered TOP_RETURN cycles after their request
+top-rate:
+	$(call top_bench,$(TOP_BENCH_DIR)/rate_$(TOP_RETURN).log,+test=rate +return=$(TOP_RETURN))
