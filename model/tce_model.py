@@ -33,8 +33,9 @@ REG_KEY0 = 0x040
 REG_KEY1 = 0x044
 REG_KEY2 = 0x048
 REG_KEY3 = 0x04C
+REG_REALM_FAULT = 0x060
 
-ID_VALUE = 0x54434501
+ID_VALUE = 0x54434502
 ERROR_ID_REUSE = 1
 ERROR_BAD_TYPE = 2
 
@@ -232,6 +233,7 @@ class TceModel:
         self.key_realm = 0
         self.key_stage = [0, 0, 0]
         self.error = 0
+        self.fault_realm = None
 
     # tag lines
 
@@ -292,6 +294,10 @@ class TceModel:
         response = Response(request=word, outcomes=[], cell=cell,
                             version=cell.version, clean=not cell.dirty())
         enabled = self._enable_choices(request.realm)
+
+        # a request that only a pending enable write decides leaves the fault flag as it is
+        if enabled == [False] and self.fault_realm is None:
+            self.fault_realm = request.realm
 
         if request.type == TAG_STORE:
             if False in enabled:
@@ -355,6 +361,8 @@ class TceModel:
             return self.base >> 32
         if address == REG_KEY_REALM:
             return self.key_realm
+        if address == REG_REALM_FAULT and self.fault_realm is not None:
+            return (self.fault_realm << 8) | 1
         return 0
 
     def _realm_en_after(self, address, data):
@@ -375,6 +383,9 @@ class TceModel:
         self.realm_en_next = None
         if address == REG_ERROR:
             self.error &= ~data
+        elif address == REG_REALM_FAULT:
+            if data & 1:
+                self.fault_realm = None
         elif address in (REG_REALM_EN_LO, REG_REALM_EN_HI):
             self.realm_en = self._realm_en_after(address, data)
         elif address == REG_BASE_LO:

@@ -137,6 +137,23 @@ class ScenarioTest(unittest.TestCase):
         read = self.model.accept(word(m.READ, 4, address, 3, 8))
         self.assertEqual(read.data, 0)
 
+    def test_realm_fault(self):
+        self.assertEqual(self.model.reg_read(m.REG_ID), 0x54434502)
+        self.assertEqual(self.model.reg_read(m.REG_REALM_FAULT), 0)
+        self.model.accept(word(m.WRITE, 1, 0x1000, 3, 12))
+        self.model.accept(word(m.READ, 2, 0x2000, 3, 40))
+        self.assertEqual(self.model.reg_read(m.REG_REALM_FAULT), (12 << 8) | 1)
+        self.model.reg_write(m.REG_REALM_FAULT, 0)
+        self.assertEqual(self.model.reg_read(m.REG_REALM_FAULT), (12 << 8) | 1)
+        self.model.reg_write(m.REG_REALM_FAULT, 1)
+        self.assertEqual(self.model.reg_read(m.REG_REALM_FAULT), 0)
+        self.model.accept(word(m.RESERVED, 3, 0x1000, 3, 5))
+        self.assertEqual(self.model.reg_read(m.REG_REALM_FAULT), 0)
+        self.model.accept(word(m.TAG_STORE, 4, 0x1000, 3, 5))
+        self.assertEqual(self.model.reg_read(m.REG_REALM_FAULT), (5 << 8) | 1)
+        self.model.core_reset()
+        self.assertEqual(self.model.reg_read(m.REG_REALM_FAULT), 0)
+
     def test_base_change(self):
         address = 0x5_5555_5540
         self.model.accept(word(m.TAG_STORE, 1, address, 0xC, 7))

@@ -92,6 +92,8 @@ module regs_tb;
     .pending_count (pending_count),
     .err_id_reuse  (err_id_reuse),
     .err_bad_type  (err_bad_type),
+    .disabled_seen  (1'b0),
+    .disabled_realm (6'd0),
     .key_we        (key_we),
     .key_wr_realm  (key_wr_realm),
     .key_wr_data   (key_wr_data)
@@ -127,7 +129,7 @@ module regs_tb;
 
   function automatic logic [31:0] model_read(input logic [11:0] address);
     case ({address[11:2], 2'b00})
-      ADDR_ID:           return 32'h5443_4501;
+      ADDR_ID:           return 32'h5443_4502;
       ADDR_STATUS:       return {25'd0, pending_count};
       ADDR_ERROR:        return {30'd0, model_error};
       ADDR_REALM_EN_LO:  return model_realm_en[31:0];
@@ -638,7 +640,7 @@ module regs_tb;
     start_request(1'b0, ADDR_ID, 32'd0);
     wait_ack(data, access_cycles);
     end_request();
-    if (data !== 32'h5443_4501) begin
+    if (data !== 32'h5443_4502) begin
       fail($sformatf("ID read %h", data));
     end
     $display("FIGURE read_cycles %0d", access_cycles);
