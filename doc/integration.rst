@@ -277,7 +277,7 @@ resets are low.
 =============  ===========  =====================  =========================================
 Reset          Domain       Low for at least       Asserted
 =============  ===========  =====================  =========================================
-``rst_n``      ``clk``      8 ``clk`` cycles       together with the resets of the
+``rst_n``      ``clk``      12 ``clk`` cycles      together with the resets of the
                                                    interconnect port and the memory
                                                    controller that face the copy
 ``reg_rst_n``  ``reg_clk``  4 ``reg_clk`` cycles   with ``rst_n``, or alone

@@ -27,7 +27,8 @@ Port               Dir  Width  Function
 clk                in   1      core clock, 690 ps
 rst_n              in   1      core reset, active low
 n_req_valid        in   1      request valid
-n_req_ready        out  1      request ready, driven from a register
+n_req_ready        out  1      request ready, driven from a register, high while the
+                               block is idle
 n_req_data         in   64     request word, see below
 n_rd_valid         out  1      read return beat valid
 n_rd_ready         in   1      read return beat ready
@@ -140,6 +141,9 @@ An ID is pending from the edge that accepts its request until
 * for a write, its ``n_wt`` transfer,
 * for a tag store, its ``n_wv`` transfer.
 
+An ID is free from the edge of its last transfer, and a request with it can be
+accepted at that edge.
+
 The requester must not send a request whose ID is pending. If it does, the
 block accepts the request and drops it. The dropped request gets no response,
 the first request with that ID is not affected, and ``ERROR.id_reuse`` is set.
@@ -212,10 +216,10 @@ tag write-back  1             {1, 000000}        carve-out base + the line's add
 ==============  ============  =================  ==========================================
 
 Every accepted read sends one data read, whatever its verdict. The tag line of
-an address is the 64-byte line at the carve-out base plus ``address[39:11]``.
-It holds the 128 granule tags of a 2 KB region, the tag of the granule at
-``address[10:4]`` at bits ``[4*address[10:4]+3 : 4*address[10:4]]``. Beat 0 holds
-bits [255:0] of the line.
+an address is the 64-byte line at the carve-out base plus ``address[39:11]``,
+modulo 2^34. It holds the 128 granule tags of a 2 KB region, the tag of the
+granule at ``address[10:4]`` at bits ``[4*address[10:4]+3 : 4*address[10:4]]``.
+Beat 0 holds bits [255:0] of the line.
 
 The memory controller answers each read request with two beats on ``s_mrd``,
 one per half, carrying the request's ``s_mreq_id``. Beats of different requests
@@ -228,15 +232,17 @@ order of their requests, and a request and its data may go in either order.
 Throughput
 ----------
 
-The tweak pipeline admits one line every two cycles, reads and writes
-together. The block sustains that rate when, over the measured window,
+The tweak pipeline admits one line every ceil(10/``ROUND_UNITS``) cycles, two
+with the block's five round units. Reads and writes share that rate. The block
+sustains it when, over the measured window,
 
 * at most two thirds of the lines are reads,
 * at most one line in 64 misses in the tag cache, and at most half of the
   victims are dirty,
 * at most one request in sixteen is a tag store,
 * ``n_rd_ready``, ``s_mreq_ready`` and ``s_mwd_ready`` stay high,
-* each read's two beats return within 150 cycles of its request, and
+* each read's two beats return within 150 cycles of the read's acceptance on
+  ``n_req``, and
 * each tag line returns within 100 cycles of its fetch.
 
 ``s_mrd`` carries one beat a cycle. At one line every two cycles with two
@@ -264,7 +270,8 @@ Address  Name           Type  Contents
 =======  =============  ====  ==========================================================
 0x000    ID             RO    0x54434501 in revision 1 (releases 1.0 to 1.2), 0x54434502 in
                               revision 2 (release 1.3); the low byte is the revision
-0x004    STATUS         RO    [6:0] pending IDs
+0x004    STATUS         RO    [6:0] IDs pending, each counted from the edge after its
+                              acceptance until its last transfer
 0x008    ERROR          W1C   [0] id_reuse, [1] bad_type
 0x010    REALM_EN_LO    RW    enable of realms 31 to 0
 0x014    REALM_EN_HI    RW    enable of realms 63 to 32
@@ -284,6 +291,10 @@ Address  Name           Type  Contents
 Other addresses read as zero and ignore writes, and are acknowledged. Write-only
 registers read as zero. All fields reset to zero.
 
+``ERROR`` flags the requests that are dropped (section Request IDs). A bit is
+set at the second rising edge of ``clk`` after the dropped request's
+acceptance, and a set in the same cycle as the clearing write wins.
+
 ``REALM_FAULT`` exists in revision 2. ``FAULT`` is set when a read, write or
 tag store is accepted whose verdict is 2 (disabled). It is set at the third
 rising edge of ``clk`` after the request's acceptance, the edge at which a write
@@ -293,17 +304,18 @@ after that edge sees it. ``REALM`` holds the realm of the request that set
 ``REALM`` as it is until ``FAULT`` is cleared by a write of 1 to bit 0. A write
 of 0, and writes to bits other than bit 0, change nothing. A set in the same
 cycle as the clearing write wins: ``FAULT`` stays 1 and ``REALM`` takes the new
-request's realm. A request with a bad type or a reused ID is not accepted and
-sets nothing. The core reset clears ``FAULT``. Unused bits read 0. In
-revision 1 the address reads 0 and ignores writes, like any unused address.
+request's realm. A request with a bad type or a reused ID is dropped and sets
+nothing. The core reset clears ``FAULT``. Unused bits read 0. In revision 1 the
+address reads 0 and ignores writes, like any unused address.
 
-``BASE_LO`` and ``KEY0`` to ``KEY2`` stage their values in the core domain. A
-write to ``KEY3`` commits the staged key with ``KEY3`` as bits [127:96] to the
-realm in ``KEY_REALM``. It first drains the block: ``n_req_ready`` stays low from
-the write's arrival in the core until no ID is pending. The key is then written
-in one cycle, ``KEY_VALID`` of the realm is set, ``n_req_ready`` is released and
-the write is acknowledged. A read or write accepted before the drain is tweaked
-under the old key, one accepted after the acknowledge under the new key.
+``BASE_LO`` and ``KEY0`` to ``KEY2`` stage their values in the core domain.
+The staged words keep their values after a commit. A write to ``KEY3`` commits
+the staged key with ``KEY3`` as bits [127:96] to the realm in ``KEY_REALM``. It
+first drains the block: ``n_req_ready`` stays low from the write's arrival in
+the core until no ID is pending. The key is then written in one cycle,
+``KEY_VALID`` of the realm is set, ``n_req_ready`` is released and the write is
+acknowledged. A read or write accepted before the drain is tweaked under the
+old key, one accepted after the acknowledge under the new key.
 
 A write to ``BASE_HI`` commits the base in the same way. After the drain, every
 dirty tag line is written back to the carve-out at the old base, the tag cache
@@ -311,10 +323,11 @@ is invalidated, and the new base takes effect before ``n_req_ready`` is released
 and the write is acknowledged. Reads of ``BASE_LO`` and ``BASE_HI`` return the
 base in force.
 
-A write to ``REALM_EN_LO`` or ``REALM_EN_HI`` takes effect for every request
-accepted after its acknowledge. A request accepted before it may see either
-value. A request's realm is judged once, when it is accepted, and a request
-that waits for a tag line keeps that judgement.
+Each write to ``REALM_EN_LO``, ``REALM_EN_HI``, ``KEY3`` or ``BASE_HI`` takes
+effect at one edge between its arrival in the core and its acknowledge, for
+every request accepted from that edge on. A request's realm is judged once,
+when it is accepted, and a request that waits for a tag line keeps that
+judgement.
 
 Resets
 ------
@@ -326,7 +339,7 @@ gates are held open while their domain is in reset.
 =========  ======================  ====================================================
 Reset      Minimum low time        Effect
 =========  ======================  ====================================================
-rst_n      8 cycles of clk         clears the core: pending IDs, the tag cache's valid
+rst_n      12 cycles of clk        clears the core: pending IDs, the tag cache's valid
                                    and dirty bits, fill slots, queues, the tweak
                                    pipeline, the return path, every register of the
                                    register map and the core side of the register
@@ -353,12 +366,14 @@ A ``KEY3`` or ``BASE_HI`` write performed again after a core reset commits the
 staged words as the reset left them (zero), so software must write every word
 of a key or base again after a core reset.
 
-While ``reg_rst_n`` is low, ``reg_ack`` is low. A register-port reset alone
-leaves the core running with its configuration. A command that the core had
-already taken is completed in the core and is never acknowledged on the port.
-After the reset, the register port sends no new command to the core until the
-core has finished the old one, so the first access after a register-port reset
-can wait for a drain that was in progress.
+While ``reg_rst_n`` is low, ``reg_ack`` is low. The host's side of the
+handshake is reset with the port, and ``reg_req`` is low while ``reg_rst_n`` is
+low. A register-port reset alone leaves the core running with its
+configuration. A command that the core had already taken is completed in the
+core and is never acknowledged on the port. After the reset, the register port
+sends no new command to the core until the core has finished the old one, so
+the first access after a register-port reset can wait for a drain that was in
+progress.
 
 The first access in the first cycle after either reset ends is accepted as
 described. The first request offered on ``n_req`` in the first cycle after

@@ -159,8 +159,8 @@ therefore never overflows.
 
 ``n_req_ready`` is low during a core reset and two cycles after it, in a cycle
 reserved for another operation, while a commit drains the block, while the
-retry list or a replay burst runs, and while the data-read queue or the write
-queue cannot take one more request.
+retry list or a replay burst runs, or while the data-read queue or the write
+queue cannot take one more request, and high in every other cycle.
 
 Tweak
 -----
@@ -352,11 +352,16 @@ that they are stable.
 Each reset input is asserted asynchronously into a two-stage synchronizer and
 released on the second edge of its own clock. Every other register uses the
 synchronized reset synchronously, so every other flop can be a scan flop. The
-core reset must be at least 8 ``clk`` cycles long, which covers the
+core reset must be at least 12 ``clk`` cycles long, which covers the
 synchronizer, the open-forcing of every clock gate (the gate's latch follows
 its enable while the clock is low) and one more edge to clear the registers
 behind it. The register-port reset must be at least 4 ``reg_clk`` cycles long
-for the same reasons.
+for the same reasons. The core reset's length also keeps the read data of an
+access that it cuts stable until the register port takes it. The port loads
+``reg_rdata`` two ``reg_clk`` edges (10 ns) after its synchronizer catches the
+acknowledge, and a core reset of L cycles that falls just after that catch lets
+the core perform the read again and rewrite the held read data no sooner than
+(L + 5) x 690 ps after the catch, 11.73 ns at 12 cycles.
 
 In test mode (``test_mode`` = 1) a clock mux behind ``tce_clock_mux`` clocks
 the register-port half from ``clk``, both reset synchronizers pass their reset

@@ -46,7 +46,7 @@ reason = "request level into the core, acknowledge and busy levels back to the r
 scheme = "qualified"
 from = ["u_regs.held_write", "u_regs.held_addr", "u_regs.held_wdata", "u_regs.core_rdata"]
 modes = ["func"]
-reason = "the access is held while the request level is high and taken by the core under the synchronized request, and the read data is held until the port takes it under the synchronized acknowledge"
+reason = "the access is held while the request level is high and taken by the core under the synchronized request, and the read data is held until the port takes it under the synchronized acknowledge, which relies on the core reset's minimum length of 12 clk cycles so that a read performed again after a core reset cannot rewrite the data before the port takes it"
 
 [[crossing]]
 scheme = "reset"

@@ -8,7 +8,7 @@ module reset_x_tb;
   localparam real DRIVE_NS = 0.1;
   localparam real REG_DRIVE_NS = 0.5;
 
-  localparam int CORE_RESET_CYCLES = 8;
+  localparam int CORE_RESET_CYCLES = 12;
   localparam int PORT_RESET_CYCLES = 4;
   localparam int SYNC_STAGES = 2;
   localparam int WINDOW_CYCLES = 50;
