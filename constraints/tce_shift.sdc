@@ -53,8 +53,10 @@ set_input_delay {*}$core_clock -min 0 [get_ports {scan_en scan_in[*]}]
 set_output_delay {*}$core_clock -max 280 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_clock -min 0 [get_ports {scan_out[*]}]
 
-# both resets reach the registers straight through the synchronizer bypass and stay asynchronous inputs,
-# so they are bounded to one shift cycle
-set_max_delay 10000 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
-# an asynchronous input has no hold window
-set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
+# resets, on clk in test mode
+# the synchronizer bypass takes both resets into the d logic of every register and into every clock gate's
+# enable, so in capture they are data inputs of clk with the budgets of the other tester inputs
+set_input_delay {*}$core_clock -max 280 [get_ports rst_n]
+set_input_delay {*}$core_clock -min 0 [get_ports rst_n]
+set_input_delay {*}$core_clock -max 2250 [get_ports reg_rst_n]
+set_input_delay {*}$core_clock -min 0 [get_ports reg_rst_n]

@@ -58,7 +58,7 @@ reason = "asserted asynchronously and released through a reset synchronizer in e
 scheme = "other"
 from = ["rst_n", "reg_rst_n"]
 modes = ["shift"]
-reason = "test mode bypasses both reset synchronizers, so the tester drives the resets straight at the shift clock"
+reason = "test mode bypasses both reset synchronizers, so each reset is a data input of clk into the d logic of every other register and the enable of every clock gate, timed with the input delays of the other tester inputs; it also clears the synchronizers' own flops, whose outputs the bypass leaves unused"
 
 [[allow]]
 what = "unread_input"
