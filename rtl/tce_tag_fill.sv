@@ -218,6 +218,7 @@ module tce_tag_fill (
   end
 
   // the sets with an id in the retry list, cleared when the burst takes the whole list
+  // the gate opens on every lookup, because the append comes late from the tag compare
   logic [63:0] retry_sets;
   logic        retry_append;
   logic        retry_sets_clk;
@@ -226,7 +227,7 @@ module tce_tag_fill (
 
   tce_clock_gate #(.DRIVE(4)) u_retry_sets_gate (
     .clk         (clk),
-    .enable      (retry_append | burst_start | ~rst_n),
+    .enable      (s1_lookup | burst_start | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (retry_sets_clk)
   );

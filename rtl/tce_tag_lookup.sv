@@ -176,18 +176,16 @@ module tce_tag_lookup (
   logic [1:0] hit_way;
   logic       done;
 
+  // a deferred lookup sees no valid way, so it goes to the retry list as a miss does and leaves the
+  // line untouched; the mask is early, beside the valid row, to keep it off the compare path
   for (genvar w = 0; w < 4; w++) begin : g_compare
-    assign hit[w] = s1_lookup & valid_row[w] & (tag_rdata[w][22:0] == s1_addr[39:17]);
+    assign hit[w] = s1_lookup & valid_row[w] & ~s1_defer & (tag_rdata[w][22:0] == s1_addr[39:17]);
   end
 
-  // a deferred hit goes to the retry list as a miss does, and leaves the line untouched
-  logic hit_taken;
-
-  assign hit_any   = |hit;
-  assign hit_way   = {hit[3] | hit[2], hit[3] | hit[1]};
-  assign hit_taken = hit_any & ~s1_defer;
-  assign s1_miss   = s1_lookup & ~s1_disabled & ~hit_taken;
-  assign done      = s1_lookup & (hit_taken | s1_disabled);
+  assign hit_any = |hit;
+  assign hit_way = {hit[3] | hit[2], hit[3] | hit[1]};
+  assign s1_miss = s1_lookup & ~s1_disabled & ~hit_any;
+  assign done    = s1_lookup & (hit_any | s1_disabled);
 
   // words and slots, with forwarding from the tag store at its write
   logic        forward;
@@ -251,7 +249,7 @@ module tce_tag_lookup (
   // hit stage register
   logic store_next;
 
-  assign store_next = s1_lookup & (s1_type == TYPE_STORE) & ~s1_disabled & hit_taken;
+  assign store_next = s1_lookup & (s1_type == TYPE_STORE) & ~s1_disabled & hit_any;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -339,7 +337,7 @@ module tce_tag_lookup (
       s2_touch <= 1'b0;
     end else begin
       s2_evict <= evict;
-      s2_touch <= hit_taken;
+      s2_touch <= hit_any;
     end
   end
 
