@@ -91,6 +91,7 @@ module tce_tag_fill (
   // arrays that several gated clocks write are packed, so that no tool reads them as a memory
   // with several write clocks
   logic [2:0]       slot_phase [4];
+  logic [3:0]       slot_fetching;
   logic [3:0][28:0] slot_line;
   logic [3:0][1:0]  slot_way;
   logic [3:0]       slot_wb;
@@ -544,7 +545,7 @@ module tce_tag_fill (
       logic [255:0] half;
 
       assign take = s_mrd_valid & s_mrd_tag_line & (s_mrd_slot == 2'(q)) & (s_mrd_beat == 1'(h))
-                    & (slot_phase[q] == SLOT_FETCH);
+                    & slot_fetching[q];
 
       tce_clock_gate u_gate (
         .clk         (clk),
@@ -615,14 +616,18 @@ module tce_tag_fill (
 
   // the phases stay on the free clock, because their next state comes from the miss decision and
   // missed the gate's enable setup by 63 ps (run r48)
+  // the fetch phase has a copy of its own, so that the line buffers' gates can sit by the tag-line
+  // return pins, away from the phase logic, whose pull cost their enables 185 ps (run r92)
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int q = 0; q < 4; q++) begin
-        slot_phase[q] <= SLOT_FREE;
+        slot_phase[q]    <= SLOT_FREE;
+        slot_fetching[q] <= 1'b0;
       end
     end else begin
       for (int q = 0; q < 4; q++) begin
-        slot_phase[q] <= phase_next[q];
+        slot_phase[q]    <= phase_next[q];
+        slot_fetching[q] <= (phase_next[q] == SLOT_FETCH);
       end
     end
   end
@@ -637,7 +642,7 @@ module tce_tag_fill (
     logic line_clk;
 
     assign slot_alloc[q]  = evict & (free_slot == 2'(q));
-    assign beat_arrive[q] = s_mrd_valid & s_mrd_tag_line & (s_mrd_slot == 2'(q)) & (slot_phase[q] == SLOT_FETCH);
+    assign beat_arrive[q] = s_mrd_valid & s_mrd_tag_line & (s_mrd_slot == 2'(q)) & slot_fetching[q];
     assign word_grant[q]  = fill_grant & (fill_slot == 2'(q));
 
     // the gate opens on every lookup while the slot is the free one, because the eviction itself
@@ -774,6 +779,13 @@ module tce_tag_fill (
       (s1_lookup & slot_replay_s1) |-> !s1_miss;
   endproperty
   assert property (slot_replay_hits);
+
+  property fetching_copy;
+    @(posedge clk) disable iff (!rst_n)
+      slot_fetching == {slot_phase[3] == SLOT_FETCH, slot_phase[2] == SLOT_FETCH,
+                        slot_phase[1] == SLOT_FETCH, slot_phase[0] == SLOT_FETCH};
+  endproperty
+  assert property (fetching_copy);
 
   property burst_start_quiet;
     @(posedge clk) disable iff (!rst_n)
