@@ -35,7 +35,8 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DONT_USE_CELLS="$(DONT_USE)" \
   TCE_SLVT_MAX_PCT=$(SLVT_MAX_PCT) \
   OPENROAD_EXE=$(PNR_TOOL) \
-  NUM_CORES=$(PNR_THREADS)
+  NUM_CORES=$(PNR_THREADS) \
+  TCE_REPAIR_SETTINGS=$(CURDIR)/tools/repair_settings.tcl
 
 # odb to DEF for every stage, so that other tools read the layout
 PNR_DEF = $(PNR_TOOL) -threads $(PNR_THREADS) -no_init -exit flow/write_def.tcl
