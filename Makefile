@@ -53,7 +53,7 @@ SYNTH_KEY     := $(call hash_of,$(RTL_SOURCES) $(SDC_FUNC) tools/synth.tcl tools
                    $(SETUP_KEY) $(TOOL_VERSIONS) $(RTL_SOURCES) $(SLOW_CELL_LIBS) $(MACRO_LIBS) $(DONT_USE) $(SLVT_MAX_PCT))
 FLOORPLAN_KEY := $(call hash_of,flow/config.mk flow/floorplan.tcl flow/scan_cells.tcl \
                    flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl,$(SYNTH_KEY))
-PLACE_KEY     := $(call hash_of,flow/scan_stitch.tcl flow/spare_cells.tcl flow/pins.tcl flow/place_repair.tcl \
+PLACE_KEY     := $(call hash_of,tools/repair_settings.tcl flow/scan_stitch.tcl flow/spare_cells.tcl flow/pins.tcl flow/place_repair.tcl \
                    flow/place_report.tcl,$(FLOORPLAN_KEY))
 LAYOUT_COMMON := flow/modes.tcl flow/stage_report.tcl $(SDC_FUNC) constraints/tce_shift.sdc
 CTS_KEY       := $(call hash_of,flow/cts.tcl flow/post_cts.tcl flow/gate_balance.tcl flow/scan_order.tcl flow/clock_balance.tcl $(LAYOUT_COMMON),$(PLACE_KEY))

@@ -85,6 +85,7 @@ foreach pin $thin {
     -buffer_name eco_hold_$count -net_name eco_hold_$count
   puts "eco: hold buffer before $pin"
 }
+source $::env(TCE_REPAIR_SETTINGS)
 repair_design_helper
 repair_timing_helper
 detailed_placement

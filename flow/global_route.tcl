@@ -11,3 +11,4 @@ set_global_routing_layer_adjustment M5-M7 0.15
 
 # the stage's own repair after global routing then sees both modes
 load_modes
+source $::env(TCE_REPAIR_SETTINGS)

@@ -5,6 +5,7 @@
 # the flow's detailed placement step sets no don't-use list, and without it this repair chose
 # 18,508 cells that the list bars (INVxp33 and the like) in release 1.0
 set_dont_use $::env(DONT_USE_CELLS)
+source $::env(TCE_REPAIR_SETTINGS)
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(TCE_PLACE_SETUP_MARGIN) -repair_tns 100 -verbose
 detailed_placement

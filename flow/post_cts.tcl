@@ -159,6 +159,7 @@ source $::env(PROJECT_DIR)/flow/clock_balance.tcl
 estimate_parasitics -placement
 stage_report cts
 
+source $::env(TCE_REPAIR_SETTINGS)
 repair_timing_helper
 detailed_placement
 estimate_parasitics -placement
