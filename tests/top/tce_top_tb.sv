@@ -319,6 +319,8 @@ module tce_top_tb;
 
   // memory controller
 
+  int tag_answer_first = -1;
+
   typedef struct {
     logic [6:0] id;
     logic [33:0] address;
@@ -451,6 +453,8 @@ module tce_top_tb;
         pending[id].memory_done = cycle + 1;
     end
     s_mrd_data = line[256 * pick_beat +: 256];
+    if (responses[pick].id[6] && tag_answer_first < 0)
+      tag_answer_first = cycle + 1;
     responses[pick].sent[pick_beat] = 1'b1;
     if (responses[pick].sent != 2'b11)
       return;
@@ -594,6 +598,7 @@ module tce_top_tb;
     pending_count = 0;
     read_open = -1;
     responses.delete();
+    tag_answer_first = -1;
     write_back_address.delete();
     write_back_data.delete();
     write_half = 1'b0;
@@ -643,30 +648,48 @@ module tce_top_tb;
   endfunction
 
   localparam int LINE_L = 5;
+  localparam int ORDER_TIMINGS_MIN = 32;
 
   // the last four requests: the write to T4 first, then a permutation of the store, read and write of L
   int order_perms [6][3] = '{'{0, 1, 2}, '{0, 2, 1}, '{1, 0, 2}, '{1, 2, 0}, '{2, 0, 1}, '{2, 1, 0}};
   string tail_names [3] = '{"S", "R", "W"};
 
-  task automatic order_case(input int perm, input int shift, output bit passed);
+  // timing sweep: tag-fetch answer time, cycle of the read of T1, its distance to the write
+  // to T4, and the idle cycles between the last four
+  int order_tag_latencies [] = '{98, 99, 100, 101, 102, 103, 104, 105, 106, 107, 108, 109, 110, 111, 112, 113};
+  int order_read_cycles [] = '{20, 34, 48, 62, 76, 90};
+  int order_shifts [] = '{0, 1, 3};
+  int order_gaps [][3] = '{'{0, 0, 0}, '{0, 0, 1}, '{0, 1, 0}, '{1, 0, 0}, '{2, 2, 2}};
+
+  bit order_timing_seen [string];
+  int order_timings [6];
+  int order_cases [6];
+  int order_failed [6];
+  string order_first_failure = "";
+
+  task automatic order_case(input int perm, input int latency, input int read_at, input int shift, input int gap);
     int start;
     int slot;
     string order;
     string times;
-    string verdict;
+    string pattern;
+    string text;
     restart();
     case_errors = 0;
     case_first = "";
+    tag_latency_min = latency;
+    tag_latency_max = latency;
     start = cycle + 4;
     send(start, WRITE, order_line(4, 1), 1, 7, 1, "write of T4, realm 1");
     send(start + 12, READ, order_line(0, 0), 0, 3, 2, "read of T0");
     send(start + 13, WRITE, order_line(3, 2), 0, 6, 3, "write of T3");
     send(start + 15, WRITE, order_line(2, 3), 0, 5, 4, "write of T2");
-    send(start + 34, READ, order_line(1, 4), 1, 4, 5, "read of T1");
-    send(start + 35 + shift, WRITE, order_line(4, 6), 0, 7, 6, "write of T4, realm 0");
+    send(start + read_at, READ, order_line(1, 4), 1, 4, 5, "read of T1");
+    slot = start + read_at + 1 + shift;
+    send(slot, WRITE, order_line(4, 6), 0, 7, 6, "write of T4, realm 0");
     order = "W4";
     for (int k = 0; k < 3; k++) begin
-      slot = start + 36 + shift + k;
+      slot += 1 + order_gaps[gap][k];
       order = {order, " ", tail_names[order_perms[perm][k]]};
       case (order_perms[perm][k])
         0: send(slot, STORE, order_line(0, LINE_L), 0, 9, 7, "tag store of L");
@@ -676,26 +699,63 @@ module tce_top_tb;
     end
     wait_idle(3000);
 
+    // patterns count from the first tag-line answer, so that a timing moved whole by the tag latency counts once
     times = "";
-    for (int id = 6; id <= 9; id++)
+    pattern = "";
+    for (int id = 6; id <= 9; id++) begin
       times = {times, $sformatf(" %s %0d/%0d", id == 6 ? "W4" : tail_names[id - 7], pending[id].accepted - start,
                                 pending[id].verdict_cycle - start)};
-    passed = case_errors == 0;
-    verdict = passed ? "pass" : {"FAIL, ", case_first};
-    $display("order %s, shift %0d: accepted/answered%s: %s", order, shift, times, verdict);
+      pattern = {pattern, $sformatf(" %0d/%0d", pending[id].accepted - tag_answer_first,
+                                    pending[id].verdict_cycle - tag_answer_first)};
+    end
+    if (!order_timing_seen.exists({order, pattern})) begin
+      order_timing_seen[{order, pattern}] = 1'b1;
+      order_timings[perm]++;
+    end
+    order_cases[perm]++;
+
+    text = $sformatf("%s, tag %0d, T1 at %0d, shift %0d, gaps %0d %0d %0d: accepted/answered%s, tag answer %0d: %s",
+                     order, latency, read_at, shift, order_gaps[gap][0], order_gaps[gap][1], order_gaps[gap][2], times,
+                     tag_answer_first - start, case_errors == 0 ? "pass" : {"FAIL, ", case_first});
+    $display("case %s", text);
+    if (case_errors > 0) begin
+      order_failed[perm]++;
+      if (order_first_failure == "")
+        order_first_failure = text;
+    end
   endtask
 
   task automatic test_order();
-    bit passed;
+    int cases;
     int failed;
-    failed = 0;
+    string order;
+    string text;
     for (int perm = 0; perm < 6; perm++)
-      for (int shift = 0; shift < 8; shift++) begin
-        order_case(perm, shift, passed);
-        if (!passed)
-          failed++;
-      end
-    $display("order: %0d of 48 cases failed", failed);
+      foreach (order_tag_latencies[i])
+        foreach (order_read_cycles[j])
+          foreach (order_shifts[k])
+            foreach (order_gaps[gap])
+              order_case(perm, order_tag_latencies[i], order_read_cycles[j], order_shifts[k], gap);
+
+    cases = 0;
+    failed = 0;
+    for (int perm = 0; perm < 6; perm++) begin
+      order = "W4";
+      for (int k = 0; k < 3; k++)
+        order = {order, " ", tail_names[order_perms[perm][k]]};
+      text = $sformatf("order %s: %0d distinct timings in %0d cases, %0d failed", order, order_timings[perm],
+                       order_cases[perm], order_failed[perm]);
+      if (order_timings[perm] < ORDER_TIMINGS_MIN)
+        text = {text, $sformatf(", fewer timings than %0d", ORDER_TIMINGS_MIN)};
+      $display("%s", text);
+      if (order_timings[perm] < ORDER_TIMINGS_MIN)
+        fail(text);
+      cases += order_cases[perm];
+      failed += order_failed[perm];
+    end
+    if (order_first_failure != "")
+      $display("order first failure: %s", order_first_failure);
+    $display("order: %0d of %0d cases failed", failed, cases);
   endtask
 
   // rate test: a sustained workload at fixed data-read latency
@@ -866,8 +926,8 @@ module tce_top_tb;
 
   // watchdog
   initial begin
-    #2000000;
-    fail("watchdog: still running after 2 ms");
+    #50000000;
+    fail("watchdog: still running after 50 ms");
     $display("BENCH FAIL: %0d errors", errors);
     $finish;
   end
