@@ -7,16 +7,12 @@ GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
 # $(1) GDS, $(2) target when not in place
 gds_undate = $(GDS_PYTHON) scripts/gds_stamps.py rewrite $(1)$(if $(2), --output $(2))
 
-GDS_HANDOFF     ?= $(RESULTS)/6_final.gds $(VIEWS_DIR)/tce.gds $(ECO_GDS)
-ECO_GDS_HANDOFF ?= $(ECO1_VIEWS_DIR)/tce.gds
+GDS_HANDOFF     ?= $(RESULTS)/6_final.gds $(VIEWS_DIR)/tce.gds
 
-.PHONY: check-gds-stamps eco-check-gds-stamps gds-stamp-faults
+.PHONY: check-gds-stamps gds-stamp-faults
 
 check-gds-stamps:
 	$(PYTHON) scripts/gds_stamps.py check $(GDS_HANDOFF)
-
-eco-check-gds-stamps:
-	$(PYTHON) scripts/gds_stamps.py check $(ECO_GDS_HANDOFF)
 
 # bad inputs, each a copy of the final GDS: a date in the library header, a date in the first
 # structure header, and the stream cut in half

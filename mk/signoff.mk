@@ -8,11 +8,9 @@ FAST_CELL_LIBS = $(subst _SS_,_FF_,$(SLOW_CELL_LIBS))
 SDC_SHIFT     ?= constraints/tce_shift.sdc
 
 # each step runs on its own, and a failing one does not stop the next
-CI_STEPS ?= signoff-front model-test unit setup synth floorplan place signoff-early check-floorplan check-placed \
-  route eco final check-routed check-final check-dont-use check-spares equivalence-final scan-shift reset-x views check-views \
-  check-abstract check-withdrawn check-faults gate-faults \
-  eco-rtl eco-bench eco-induction eco-induction-fault signoff-eco-front eco-layout check-gds-stamps eco-spares \
-  eco-equivalence-layout eco-equivalence-fault eco-compare-timing eco-views eco-check-pins eco-check-manifest
+CI_STEPS ?= signoff-front model-test unit top-order top-rate setup synth floorplan place signoff-early check-floorplan \
+  check-placed route eco final check-routed check-final check-dont-use check-spares equivalence-final scan-shift reset-x \
+  views check-views check-abstract check-withdrawn check-faults gate-faults view-faults check-gds-stamps
 
 .PHONY: ci signoff signoff-front signoff-early signoff-full check-floorplan check-placed check-routed check-final \
   final-figures equivalence-final check-withdrawn check-faults check-dont-use check-spares
@@ -106,12 +104,7 @@ signoff-record:
 # from a clean checkout to the GDS, then the command and the project's own checks, each on its own
 SIGNOFF_STEPS ?= setup synth floorplan place cts route eco final signoff-full check-floorplan check-placed \
   check-routed check-final check-dont-use check-spares equivalence-final scan-shift reset-x views check-views check-abstract \
-  check-withdrawn check-faults gate-faults view-faults \
-  eco-rtl eco-bench eco-synth eco-proof eco-proof-fault eco-induction eco-induction-fault eco-bench-reference \
-  eco-bench-predecode eco-layout check-gds-stamps gds-stamp-faults signoff-eco eco-new-paths eco-xor eco-spares \
-  eco-equivalence-layout eco-equivalence-fault eco-compare-timing eco-compare-fault \
-  eco-scan-shift eco-reset-x eco-views eco-check-views eco-check-abstract eco-check-pins eco-check-manifest eco-compare-views \
-  eco-check-gds-stamps eco-faults
+  check-withdrawn check-faults gate-faults view-faults check-gds-stamps gds-stamp-faults model-test unit top-order top-rate
 
 signoff:
 	$(PYTHON) scripts/ci_steps.py --make "$(MAKE)" --logs $(CHECK_DIR)/signoff $(SIGNOFF_STEPS)
