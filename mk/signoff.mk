@@ -8,7 +8,7 @@ FAST_CELL_LIBS = $(subst _SS_,_FF_,$(SLOW_CELL_LIBS))
 SDC_SHIFT     ?= constraints/tce_shift.sdc
 
 # each step runs on its own, and a failing one does not stop the next
-CI_STEPS ?= signoff-front model-test unit top-order top-rate setup synth floorplan place signoff-early check-floorplan \
+CI_STEPS ?= signoff-front model-test unit top-order top-rate top-rate-bound setup synth floorplan place signoff-early check-floorplan \
   check-placed route eco final check-routed check-final check-dont-use check-spares equivalence-final scan-shift reset-x \
   views check-views check-abstract check-withdrawn check-faults gate-faults view-faults check-gds-stamps
 
@@ -104,7 +104,7 @@ signoff-record:
 # from a clean checkout to the GDS, then the command and the project's own checks, each on its own
 SIGNOFF_STEPS ?= setup synth floorplan place cts route eco final signoff-full check-floorplan check-placed \
   check-routed check-final check-dont-use check-spares equivalence-final scan-shift reset-x views check-views check-abstract \
-  check-withdrawn check-faults gate-faults view-faults check-gds-stamps gds-stamp-faults model-test unit top-order top-rate
+  check-withdrawn check-faults gate-faults view-faults check-gds-stamps gds-stamp-faults model-test unit top-order top-rate top-rate-bound
 
 signoff:
 	$(PYTHON) scripts/ci_steps.py --make "$(MAKE)" --logs $(CHECK_DIR)/signoff $(SIGNOFF_STEPS)
