@@ -574,10 +574,14 @@ follow from the interface's conditions.
   tag store one more, a fill four, each replay one and a dirty victim four.
   With one tag store in sixteen requests and half the victims dirty, misses
   must stay below one line in seven. The interface states one in eight.
-* A read holds its ID from acceptance to its second beat, and a write until
-  its tweak. With 64 IDs, a third of the lines being reads held for up to
-  about 170 cycles and a sixth being writes held for about 20 cycles fit, so
-  the rate holds with read returns within 150 cycles.
+* A read holds its ID from acceptance until its second beat leaves, and a
+  write until its tweak. At 0.5 lines a cycle the 64 IDs give each line 128
+  cycles on average. Two thirds of the lines are reads, and each holds its ID
+  for its return time, its wait for admission and the tweak's latency, so the
+  IDs run out first. The top-level rate test measures the bound with every
+  read answered at a fixed time: the rate holds with both beats back within
+  136 cycles of acceptance, and with returns up to 146 cycles it falls to one
+  line every 2.032 cycles, with all 64 IDs pending.
 
 Memories
 --------
