@@ -205,6 +205,8 @@ Ports                                          Clock        Outside      Outside
                                                shift)
 ``scan_in``, ``scan_out``                      ``clk``      280 ps       0
 ``scan_en``, in shift only                     ``clk``      280 ps       0
+``rst_n``, in shift only                       ``clk``      280 ps       0
+``reg_rst_n``, in shift only                   ``clk``      2.25 ns      0
 =============================================  ===========  ===========  ===========
 
 The registers at the ports of ``clk`` arrive within 22.7 ps of the mean at the
@@ -290,8 +292,11 @@ core running with its configuration. The outputs during and after a reset,
 and what software must write again after a core reset, are given in the
 Tulear-TCE interface, section Resets.
 
-In test mode both synchronizers are bypassed and the tester drives both
-resets directly. Each is then bounded to one shift cycle.
+In test mode both synchronizers are bypassed, so each reset reaches the d
+logic of every register and the enable of every clock gate as a data input of
+``clk``. The tester drives both like its other inputs, within the budgets of
+section Clocks, and the block holds them for hold from 0 ps after the mean
+clock arrival.
 
 Registers
 ---------
@@ -622,11 +627,8 @@ Shift-mode models
 are written beside the functional models, one per corner in a session of its
 own, from the shift constraints without ``set_driving_cell``. They are valid
 only with ``test_mode`` held at 1. ``reg_clk`` gets no arcs there, and
-``scan_en`` is timed to ``clk``. The bounds on ``rst_n`` and ``reg_rst_n``
-become setup checks (``setup_rising``) against ``clk`` that count the clock
-insertion delay, which the block's bound ignores, so the model is looser
-there by that delay (about 320 ps at the slow corner in release 1.2, from the
-mean register arrival of run r52). The models also add pass-through arcs from
+``scan_en``, ``rst_n`` and ``reg_rst_n`` are timed to ``clk`` with setup and
+hold arcs, as every other input is. The models also add pass-through arcs from
 ``rst_n`` to ``n_rd_valid`` and ``n_wt_valid``, and from ``reg_rst_n`` to
 ``reg_ack``.
 
