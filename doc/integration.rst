@@ -558,6 +558,13 @@ and the three SPEF files are the same file under three names. The slow and
 fast models differ from the typical one in their cell libraries only, and no
 RC corner is covered.
 
+OpenROAD extracts the final DEF with the kit's rules and the via resistances
+of the platform's ``setRC.tcl``, as the sign-off command does, so the SPEF
+files hold the parasitics that sign-off times. The router's own extraction
+read 9.5% more wire capacitance, which put the slow model's minimum period of
+``clk`` at 689.9 ps in release 1.2 and 709.4 ps in release 1.4, against 687.7
+and 685.6 ps from the sign-off parasitics.
+
 The SRAM views are typical-only (0.70 V, 25 °C). The figures below rest on
 them and are estimates.
 
@@ -636,13 +643,14 @@ Neither model carries the timing derates of the constraints, so the chip must
 derate the arcs itself, and the doubled derate of the SRAMs inside the block
 is then lost. ``make check-views`` holds each model's clock-to-output of
 ``n_rd_valid`` to flat timing of the final layout without derates within 5 ps
-and 1%. The model's table is read at the sample load plus the pin capacitance
-that the model gives the output, because that capacitance holds the block's
-own wire to the port and a timer adds it to the load. Read so, the release 1.1
-models lie within 0.3 ps of flat timing at every corner and in both modes. The
-models of release 1.2 are written and checked by the release run, and their
-figures and digests are those of that run, given in the Tulear-TCE overview,
-section Release 1.2.
+and 1%, and each model's minimum period of a clock to that clock's period in
+the constraints of its mode. The model's table is read at the sample load plus
+the pin capacitance that the model gives the output, because that capacitance
+holds the block's own wire to the port and a timer adds it to the load. Read
+so, the release 1.1 models lie within 0.3 ps of flat timing at every corner
+and in both modes. The models of release 1.2 are written and checked by the
+release run, and their figures and digests are those of that run, given in the
+Tulear-TCE overview, section Release 1.2.
 
 The abstract of releases 1.0 and 1.1, whose pins are the same, has been read
 by the router in an empty test floorplan (``make check-abstract``): every one

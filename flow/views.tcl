@@ -3,8 +3,3 @@ read_db $::env(VIEWS_ODB)
 # abstract
 # every layer in use is closed over the whole block, so the top reaches the block at its pins only
 write_abstract_lef -bloat_occupied_layers $::env(VIEWS_LEF)
-
-# parasitics
-define_process_corner -ext_model_index 0 rules
-extract_parasitics -ext_model_file $::env(VIEWS_RULES)
-write_spef $::env(VIEWS_SPEF)

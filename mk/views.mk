@@ -7,6 +7,8 @@ VIEWS_NET    = $(RESULTS)/6_final.v
 VIEWS_STAMP  = $(STAMPS)/final
 VIEWS_KEY    = $(FINAL_KEY)
 VIEWS_RUN    = $(PNR_TOOL) -threads $(PNR_THREADS) -no_init -exit
+EXTRACT_TOOL ?= openroad
+EXTRACT_RUN  = $(EXTRACT_TOOL) -threads $(PNR_THREADS) -no_splash -no_init -exit
 TIMER       ?= sta
 
 # corners, slowest first
@@ -81,10 +83,21 @@ views:
 	cp scripts/setup_platform.py $(VIEWS_DIR)/setup_platform.py
 
 	@start=$$(date +%s); \
-	VIEWS_ODB=$(VIEWS_ODB) VIEWS_LEF=$(VIEWS_DIR)/tce.lef VIEWS_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
-	  VIEWS_SPEF=$(VIEWS_WORK)/tce.spef $(VIEWS_RUN) flow/views.tcl > $(VIEWS_WORK)/views.log 2>&1 || \
-	  { echo "views: abstract or extraction failed, see $(VIEWS_WORK)/views.log"; exit 1; }; \
-	echo "views: abstract and extraction took $$(( $$(date +%s) - start )) s"
+	VIEWS_ODB=$(VIEWS_ODB) VIEWS_LEF=$(VIEWS_DIR)/tce.lef $(VIEWS_RUN) flow/views.tcl > $(VIEWS_WORK)/views.log 2>&1 || \
+	  { echo "views: abstract failed, see $(VIEWS_WORK)/views.log"; exit 1; }; \
+	echo "views: abstract took $$(( $$(date +%s) - start )) s"
+
+# OpenROAD extracts the final DEF as the sign-off command does, because the router's own extraction read
+# 9.5% more wire capacitance than sign-off on the release 1.2 layout
+	@start=$$(date +%s); \
+	VIEWS_LIBS="$(VIEW_LIBS_slow)" VIEWS_LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" VIEWS_DEF=$(VIEWS_DEF) \
+	  VIEWS_RC=$(PLATFORM_DIR)/setRC.tcl VIEWS_RULES=$(PLATFORM_DIR)/rcx_patterns.rules VIEWS_SPEF=$(VIEWS_WORK)/tce.spef \
+	  $(EXTRACT_RUN) flow/views_extract.tcl > $(VIEWS_WORK)/extract.log 2>&1 || \
+	  { echo "views: extraction failed, see $(VIEWS_WORK)/extract.log"; exit 1; }; \
+	grep -q '^\*D_NET' $(VIEWS_WORK)/tce.spef || { echo "views: the extraction wrote no net, see $(VIEWS_WORK)/extract.log"; exit 1; }; \
+	echo "views: extraction took $$(( $$(date +%s) - start )) s"
+# the header's date is cleared, so that a rebuild repeats the manifest
+	sed -i '1,20s/^\*DATE .*/*DATE ""/' $(VIEWS_WORK)/tce.spef
 
 # the kit's extraction rules hold one model, so every corner gets the same parasitics
 	$(foreach corner,$(VIEW_CORNERS),cp $(VIEWS_WORK)/tce.spef $(VIEWS_DIR)/tce_$(corner).spef;) rm $(VIEWS_WORK)/tce.spef

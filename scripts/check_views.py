@@ -3,6 +3,7 @@
 
 import argparse
 import bisect
+import gzip
 import hashlib
 import json
 import re
@@ -93,8 +94,31 @@ def sha256(path):
     return digest.hexdigest()
 
 
-def sdc_clocks(path):
-    return {port for port in re.findall(r"^\s*create_clock\b.*\[get_ports\s+\{?([^\s\]}]+)", path.read_text(), re.M)}
+# clock port and period in ps; an SDC without set_units takes the time unit of the first library read
+def sdc_periods(path, scale):
+    text = path.read_text()
+    if re.search(r"^\s*set_units\b", text, re.M):
+        raise ValueError(f"{path} sets its own units, which this check does not read")
+    periods = {}
+    for line in text.splitlines():
+        if not re.match(r"\s*create_clock\b", line):
+            continue
+        port = re.search(r"\[get_ports\s+\{?([^\s\]}]+)", line)
+        period = re.search(r"-period\s+([\d.eE+-]+)", line)
+        if port is None or period is None:
+            raise ValueError(f"{path}: cannot read the clock of '{line.strip()}'")
+        periods[port.group(1)] = float(period.group(1)) * scale
+    return periods
+
+
+def liberty_time_unit(path):
+    opener = gzip.open if path.suffix == ".gz" else open
+    with opener(path, "rt", errors="replace") as stream:
+        head = stream.read(1 << 16)
+    match = re.search(r'^\s*time_unit\s*:\s*"?([\d.]+)\s*(ps|ns)"?\s*;', head, re.M)
+    if match is None:
+        raise ValueError(f"{path} gives no time unit")
+    return float(match.group(1)) * {"ps": 1.0, "ns": 1000.0}[match.group(2)]
 
 
 def undriven(path, folder):
@@ -544,7 +568,16 @@ def check_netlist(items, path, layout):
               f"names {', '.join(supplies)}: a netlist without supplies is needed too" if supplies else "no supply connection")
 
 
-def check_model(items, mode, corner, path, layout, args, clocks):
+def check_periods(items, key, mode, periods, limits):
+    over = [f"{clock} needs {periods[clock]:.1f} ps, more than its {limits[clock]:g} ps period"
+            for clock in sorted(periods) if clock in limits and periods[clock] > limits[clock]]
+    unknown = [f"{clock} has no period in the {mode} SDC" for clock in sorted(periods) if clock not in limits]
+    within = [f"{clock} {periods[clock]:.1f} of {limits[clock]:g} ps" for clock in sorted(periods) if clock in limits]
+    items.add(f"{key}/periods", periods and not over and not unknown,
+              "; ".join(over + unknown) if over or unknown else ", ".join(within) or "no minimum period in the model")
+
+
+def check_model(items, mode, corner, path, layout, args, limits):
     key = f"lib/{mode}/{corner}"
     libraries, found, problem = timer_ports(args.timer, path, args.work)
     items.add(f"{key}/read", found is not None, problem or f"read by the timer, library {', '.join(libraries)}")
@@ -564,8 +597,9 @@ def check_model(items, mode, corner, path, layout, args, clocks):
         items.add(f"{key}/supplies", supplies == SUPPLY_TYPES,
                   ", ".join(f"{name} {kind}" for name, kind in sorted(supplies.items())) or "no supply pins")
         periods = minimum_periods(library)
-        items.add(f"{key}/clocks", set(periods) == clocks,
-                  f"clock pins {', '.join(sorted(periods)) or 'none'}, the {mode} SDC's {', '.join(sorted(clocks)) or 'none'}")
+        items.add(f"{key}/clocks", set(periods) == set(limits),
+                  f"clock pins {', '.join(sorted(periods)) or 'none'}, the {mode} SDC's {', '.join(sorted(limits)) or 'none'}")
+        check_periods(items, key, mode, periods, limits)
         return clock_to_output(library, args.sample, args.clock, args.sample_slew, args.sample_load), periods
     except (ValueError, KeyError, IndexError) as error:
         items.add(f"{key}/tables", False, str(error))
@@ -736,7 +770,13 @@ def main():
                     runs[mode, corner] = pool.submit(flat_run, args, mode, corner, sdc)
 
         for mode in args.modes:
-            clocks = sdc_clocks(constraints[mode])
+            try:
+                clocks = sdc_periods(constraints[mode], liberty_time_unit(Path(args.libs[args.corners[0]][0])))
+                items.add(f"sdc/{mode}", bool(clocks), ", ".join(f"{clock} {period:g} ps" for clock, period in sorted(clocks.items()))
+                          or f"no clock in {constraints[mode]}")
+            except (OSError, ValueError) as error:
+                clocks = {}
+                items.add(f"sdc/{mode}", False, str(error))
             delays = {}
             periods = {}
             for corner in args.corners:
@@ -753,7 +793,7 @@ def main():
             for end, index in (("early", 0), ("late", 1)):
                 check_order(items, f"clock_to_output/{mode}/{end}", {corner: pair[index] for corner, pair in delays.items()},
                             args.corners, point)
-            for clock in sorted(set().union(*periods.values()) | clocks):
+            for clock in sorted(set().union(*periods.values()) | set(clocks)):
                 check_order(items, f"minimum_period/{mode}/{clock}",
                             {corner: found[clock] for corner, found in periods.items() if clock in found}, args.corners)
 

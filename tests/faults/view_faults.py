@@ -135,6 +135,15 @@ def slow_periods(text, slow):
     return damaged
 
 
+def raised_period(text, clock, period):
+    pattern = re.compile(rf'(related_pin : "{re.escape(clock)}";\s*timing_type : minimum_period;\s*rise_constraint\(scalar\) \{{\s*values\(")'
+                         r'[^"]+("\);\s*\}\s*fall_constraint\(scalar\) \{\s*values\(")[^"]+')
+    damaged, count = pattern.subn(rf"\g<1>{period:g}\g<2>{period:g}", text)
+    if count != 1:
+        raise SystemExit(f"the model has no minimum period of {clock}")
+    return damaged
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--views", type=Path, required=True)
@@ -174,6 +183,10 @@ def main():
         ("shift model copied from the functional one",
          lambda folder: rewrite(folder, "tce_shift_slow.lib", lambda _: renamed_library(slow, "tce_slow", "tce_shift_slow")),
          "tce_shift_slow.lib", [r"^FAIL  views/lib/shift/slow/clocks\s+clock pins clk, reg_clk, the shift SDC's clk$"]),
+        ("slow model whose clk needs 709.4 ps",
+         lambda folder: rewrite(folder, "tce_slow.lib", lambda text: raised_period(text, "clk", 709.4)),
+         "tce_slow.lib", [r"^FAIL  views/lib/func/slow/periods\s+clk needs 709\.4 ps, more than its 690 ps period$",
+                          r"^PASS  views/minimum_period/func/clk\s"]),
         ("slow model 60 ps late from clk to n_rd_valid",
          lambda folder: rewrite(folder, "tce_slow.lib", lambda text: later_output(text, "n_rd_valid", 60.0)),
          "tce_slow.lib", [r"^FAIL  views/flat_outer/func/slow .*early and late apart by more than",
