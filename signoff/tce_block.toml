@@ -20,6 +20,12 @@ modes = ["func", "shift"]
 input_ns = [0.0, 0.280]
 output_ns = [0.0, 0.280]
 
+# the core reset is a tester input of clk in shift mode, with the scan inputs' budget
+[[timing.port]]
+name = "rst_n"
+modes = ["shift"]
+input_ns = [0.0, 0.280]
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["sim/macros/fakeram_256x64.v"]
