@@ -42,6 +42,8 @@ puts "read"
 """
 
 # the sample path of the final layout, with the SDC's derates and without them, since the models carry none
+# the paths start at registers, because in shift mode the core reset is an input of the clock too, and
+# its path to the output is an arc of its own in the model
 FLAT_SCRIPT = """\
 foreach library {{{libraries}}} {{
   read_liberty $library
@@ -59,7 +61,8 @@ foreach derates {{derated plain}} {{
   }}
   foreach delay {{min max}} {{
     puts "sample $derates $delay"
-    report_checks -from [get_clocks {clock}] -to [get_ports {sample}] -path_delay $delay -digits 3
+    report_checks -from [all_registers -clock [get_clocks {clock}] -clock_pins] -to [get_ports {sample}] \\
+      -path_delay $delay -digits 3
   }}
 }}
 puts "sample end"

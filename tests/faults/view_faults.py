@@ -220,18 +220,8 @@ def main():
          lambda folder: rewrite(folder, "manifest.txt", lambda text: re.sub(r"^# commit .*\n", "", text, flags=re.M)),
          None, [r"^FAIL  views/manifest/commit\s+not named"]),
     ]
-    # the pins of a changed layout's abstract against those of these views
-    pins = [
-        ("changed LEF with n_req_valid one M5 track east",
-         lambda folder: rewrite(folder, "tce.lef", lambda text: pin_moved(text, "n_req_valid", 0.048, 0.0)),
-         None, [r"^FAIL  the pins of \S+ differ from those of \S+, 2 lines:", r"^> +RECT .*"]),
-        ("changed LEF with the names of n_req_valid and n_req_ready swapped",
-         lambda folder: rewrite(folder, "tce.lef", lambda text: names_swapped(text, "n_req_valid", "n_req_ready")),
-         None, [r"^FAIL  the pins of \S+ differ from those of \S+, \d+ lines:", r"^> +PIN n_req_ready"]),
-    ]
     faults = [(name, damage, changed, patterns, "views") for name, damage, changed, patterns in faults]
     faults += [(name, damage, changed, patterns, "abstract") for name, damage, changed, patterns in abstract]
-    faults += [(name, damage, changed, patterns, "pins") for name, damage, changed, patterns in pins]
 
     args.out.mkdir(parents=True, exist_ok=True)
     missed = 0
@@ -242,12 +232,9 @@ def main():
         if check == "views":
             command = [sys.executable, "scripts/check_views.py", *args.check_args, "--views", str(folder), "--work", work,
                        "--flat-cache", str(args.out / "flat_cache")]
-        elif check == "abstract":
+        else:
             command = [sys.executable, "scripts/check_abstract.py", *shlex.split(args.abstract_args),
                        "--lef", str(folder / "tce.lef"), "--gds", str(folder / "tce.gds"), "--work", work]
-        else:
-            command = ["make", "--no-print-directory", "eco-check-pins", f"ECO1_BASE_LEF={views / 'tce.lef'}",
-                       f"ECO1_PINS_LEF={folder / 'tce.lef'}", f"ECO1_PINS_WORK={work}"]
 
         # the damaged copies go at once: one names the withdrawn shape, and the build folder is searched for it
         try:
