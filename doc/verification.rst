@@ -75,16 +75,51 @@ backpressure         random ``s_mreq_ready`` and ``s_mwd_ready``, then dirty vic
                      to back under a slow request channel
 regs                 every register, key and base changes in mid-traffic, realm enables,
                      ID reuse and type 3
-core_reset           the core reset alone in mid-traffic at its minimum length, a register
-                     access during it, and a core reset at each step of a realm-enable
-                     write
+core_reset           the core reset alone in mid-traffic for 8 cycles, a register access
+                     during it, and a core reset at each step of a realm-enable write
 reg_reset            the register-port reset in each phase of an access and during a
                      drain, both resets together, swept over one whole access
 random (two seeds)   a random mix with moderate back-pressure
 ===================  ======================================================================
 
 All twelve runs pass in Verilator and in the project's simulator. The
-workload gives 2.000 cycles a line and a write-hit latency of 4 cycles.
+workload gives 2.000 cycles a line and a write-hit latency of 4 cycles. The
+testbench is locked, and its core resets last 8 cycles, shorter than the
+12-cycle minimum of the interface (section Resets), which no run of it
+reaches.
+
+Top-level tests
+---------------
+
+A second top-level bench (``tests/top``) holds the cases that the locked
+testbench cannot take. It drives the block through its ports alone, with its
+own memory model and the testbench's AES package for the expected tweaks.
+
+===================  ======================================================================
+Run                  Contents
+===================  ======================================================================
+``make top-order``   five tag lines of one set with every fill slot and way busy, a read
+                     sent to the retry list, then a write to the fifth line, a tag store,
+                     a read and a write of one line in every order that begins with the
+                     write; 1,440 timings of each order (tag returns of 98 to 113 cycles,
+                     six cycles for the read that fills the list, five gap patterns),
+                     594 of them distinct by acceptance and answer cycles; each verdict
+                     and tweak against the last tag store accepted before it, and the
+                     run fails with fewer than 32 distinct timings in an order
+``make top-rate``    the interface's sustained workload with every data read answered
+                     135 cycles after its request, both beats within 146 cycles of
+                     acceptance; passes at one line every two cycles
+``make top-rate-``   the same with reads answered after 125 cycles, both beats within
+``bound``            136 cycles, over a window of 32,000 cycles
+===================  ======================================================================
+
+The order test fails 744 of its 8,640 cases on the RTL before the retry-list
+rule for hits (commit 48be9bc), all with the last four requests accepted back
+to back ahead of the retry burst, and passes all of them after it. The rate
+run at 146 cycles gives 2.032 cycles a line with all 64 IDs pending, which is
+listed as a miss (``release15/read-return-rate``), and the run at 136 cycles
+gives 2.000. Both rate runs check every read's data, every verdict and tweak,
+and that each request leaves once.
 
 Mutants and coverage
 --------------------
@@ -132,9 +167,9 @@ netlist with the kit's cell models, in four states and without delays:
 Run                     Contents
 ======================  ======================================================================
 ``make scan-shift``     traces the 16 chains from ``scan_in`` to ``scan_out`` through the
-                        hold buffers and checks that each holds 865 or 866 flops and
+                        hold buffers and checks that each holds 870 or 871 flops and
                         inverts an even number of times between flops, then holds
-                        ``test_mode`` and ``scan_en`` high and shifts 2,790 cycles of
+                        ``test_mode`` and ``scan_en`` high and shifts 2,805 cycles of
                         walking and random bits through all chains at once, and compares
                         every ``scan_out`` bit once the chain is flushed
 ``make reset-x``        starts with every register unknown, asserts both resets for their
@@ -143,7 +178,7 @@ Run                     Contents
                         the synchronized release
 ======================  ======================================================================
 
-Both pass on the final netlists of runs r15 and r37 (30,797 bits compared, no
+Both pass on the final netlist of run r97 (30,956 bits compared, no
 mismatch, no unknown, and the seven handshake outputs known from the first
 cycle). ``make gate-faults`` plants eight faults in copies of the netlist (a
 scan input tied low, two swapped scan inputs, an extra inverter, a stuck scan
