@@ -269,7 +269,7 @@ All registers live in the core domain. Their reset is the core reset.
 Address  Name           Type  Contents
 =======  =============  ====  ==========================================================
 0x000    ID             RO    0x54434501 in revision 1 (releases 1.0 to 1.2), 0x54434502 in
-                              revision 2 (release 1.3); the low byte is the revision
+                              revision 2 (releases 1.3 to 1.5); the low byte is the revision
 0x004    STATUS         RO    [6:0] IDs pending, each counted from the edge after its
                               acceptance until its last transfer
 0x008    ERROR          W1C   [0] id_reuse, [1] bad_type
