@@ -27,23 +27,25 @@ Signal pins sit on three edges, grouped by their neighbour. Every pin is
 and M5 tracks, 0.012 um off a 0.048 um grid from the block origin.
 
 =====  =====  ======  =======================  ========================================
-Edge   Layer  Pins    Span (um, r51 layout)    Ports, west to east or bottom to top
+Edge   Layer  Pins    Span (um, r97 layout)    Ports, west to east or bottom to top
 =====  =====  ======  =======================  ========================================
 north  M5     607     x 21.900 to 329.292      ``n_req_*``, ``n_wv_*``, ``rst_n`` at
                                                x 178.380 and ``clk`` at x 185.484,
                                                ``n_wt_*``, ``n_rd_*``
-south  M5     568     x 48.780 to 326.412      ``s_mreq_*``, ``s_mwd_*``, ``s_mrd_*``
-west   M4     115     y 32.172 to 88.524       ``reg_*`` (with ``reg_clk`` and
+south  M5     568     x 49.740 to 326.124      ``s_mreq_*``, ``s_mwd_*``, ``s_mrd_*``
+west   M4     115     y 32.172 to 88.716       ``reg_*`` (with ``reg_clk`` and
                                                ``reg_rst_n``), then ``scan_*`` and
                                                ``test_mode``
 east   none
 =====  =====  ======  =======================  ========================================
 
-The flow places the pins within the stretch of their group in every run. The
-r51 layout keeps the edges, layers and order of groups of releases 1.0 and
-1.1, but 1,091 of its 1,290 signal pins lie elsewhere than in the r31 layout,
-by up to 104.4 um. A chip wired to the abstract of release 1.1 must therefore
-be wired again to that of release 1.2.
+The flow places the pins within the stretch of their group in every run.
+Every layout keeps the edges, layers and order of groups of release 1.0, but
+the pins within a group move: 1,098 of the 1,290 signal pins of the r97
+layout (release 1.5) lie elsewhere than in release 1.4, whose abstract is
+that of release 1.2, by up to 105.8 um. A chip wired to the abstract of
+release 1.4 must therefore be wired again to that of release 1.5, as one
+wired to release 1.1 had to be for release 1.2.
 
 Orientation
 -----------

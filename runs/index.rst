@@ -194,6 +194,24 @@ r89    4a80c6e     make signoff on that clone: 54  sign-off      +0.9     0.0   
                    passed, 1 open, both PASS
 r90    3e83f66     signoff run --release for tce   sign-off      +0.9     0.0      +6.6               0     84,127   11,982
                    and tce-eco1: both PASS
+r91    522f127     hit to the retry list while     final         -16.7    -472.7   +10.1              0     87,565   12,196
+                   its set has an ID there;
+                   shift resets timed; sign-off
+                   -13.7
+r92    bdc502e     hit masked beside the valid     final         -184.8   -5907.3                     0     89,297   12,332
+                   row, retry-set gate on every
+                   lookup
+r93    2756a45     fetch-phase copy for the        final         -24.5    -687.7   +9.4     94        0     84,198   12,042
+                   line-buffer gates
+r94    be77aad     repairs price 1 % of period     final         -14.9    -437.6   +9.6     100       0     84,567   12,123
+                   at 10 % of area
+r95    be77aad     and high repair effort          final         +2.1     0.0      +9.0     66        0     84,628   12,131
+r96    bdc502e     retry-set mark one edge late    post-CTS      -180.5   -7929.7
+                   (trial, stopped)
+r97    be77aad     r95 in the main build folder;   sign-off      +2.4     0.0      +8.7     66        0     84,628   12,131
+                   release 1.5 layout
+r98    ffce9ba     make signoff-record: SIGNOFF    sign-off      +2.4     0.0      +8.7     66        0     84,628   12,131
+                   PASS, 28 passed
 =====  ==========  ==============================  ============  =======  =======  =======  ========  ====  =======  ========
 
 Runs r05 and r06 are timed with propagated clocks after the tree and repair,
@@ -245,3 +263,11 @@ Runs r76 to r84 and r86 are the sign-off command's slack and electrical
 checks on the changed layout of ``tce-eco1`` (r80 ran only the comparison
 with the null change, whose clock figure the change column gives), and r85
 is its whole run. Cells and area are the release 1.2 layout's.
+
+Release 1.5 has its layout trials and whole run in ``r91_r98_release15``.
+Runs r91 to r96 are the flow's own final report (r96 its tree stage, where
+it was stopped), each from the commit named with the change of that row
+still uncommitted where the run came first; r91's sign-off reading was
+-13.7 ps. Runs r97 and r98 are the sign-off command's figures, and the
+overflow is that of global routing after its repairs.
+
