@@ -368,13 +368,15 @@ the register-port half from ``clk``, both reset synchronizers pass their reset
 input straight through, and the 16 scan chains shift on ``clk`` at 10 ns. The
 ``shift`` mode holds only ``test_mode`` at 1 and leaves ``scan_en`` free, so
 that the capture paths between the two halves of ``tce_regs`` are timed and
-hold-repaired on the one clock.
+hold-repaired on the one clock. Both resets then reach every other register's
+D logic and every clock gate's enable as data inputs of ``clk``, so the shift
+constraints give them input delays and their hold is checked and repaired.
 
 Every scan flop shifts on ``clk`` in test mode, so no chain changes clock and
 no lock-up latch is needed. The chains are stitched once the clock tree is
 built. The flops are taken leaf buffer by leaf buffer in the tree's own order,
-depth first and west to east at each level, and cut into 16 chains of 865 or
-866 flops, each of which begins on a core-clock flop. A chain therefore leaves
+depth first and west to east at each level, and cut into 16 chains of 870 or
+871 flops (run r97), each of which begins on a core-clock flop. A chain therefore leaves
 a leaf only for the next one in the tree, and nearly every shift hop runs
 between flops on one leaf buffer, which need no hold delay. The scan ports stay
 on the west edge, so a chain in the east of the die reaches them over a long
