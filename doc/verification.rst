@@ -124,10 +124,13 @@ and that each request leaves once.
 Mutants and coverage
 --------------------
 
-The mutation check of the sign-off command catches 28 of 30 mutants over all
-modules and 16 of 20 in control logic in release 1.2 (runs r52 and r56;
-release 1.1: 29 of 30 and 18 of 20, runs r13, r14 and r36). The testbench is
-locked, so no survivor gets a better test, and they stay listed:
+The mutation check of the sign-off command catches 29 of 30 mutants over all
+modules and 18 of 20 in control logic in release 1.5 (run r98), with the
+survivors of release 1.4: the realm-judgement flag below, the flush-state
+term of the base switch and ``flush_req`` inverted in the flush start
+(release 1.2: 28 of 30 and 16 of 20, runs r52 and r56). The testbench is
+locked, so no survivor gets a better test in it, and the survivors of each
+release stay listed:
 
 * the flag that keeps a request's realm judgement for its replay stuck at 0,
   which only enabled requests read, since a request in a disabled realm never
@@ -147,12 +150,11 @@ Arrays that several clock gates write are packed, because the mutation
 prover cannot model a memory with several write clocks; written unpacked, the
 tweak unit's write queue left every survivor untried.
 
-The coverage check of the sign-off command reaches 100% of the RTL's 1,002
-lines and 454 branches on the twelve testbench runs (run r52; release 1.1:
-949 and 438, run r36). The RTL
-switches no coverage off, so there is no exclusion to give a reason for. The
-command itself leaves out 56 points in constant functions and in code that
-parameters switch off. Coverage is part of the front-end sign-off in CI from
+The coverage check of the sign-off command reaches 100% of the RTL's 1,036
+lines and 466 branches on the twelve testbench runs (run r98; release 1.2:
+1,002 and 454, run r52). The RTL switches no coverage off, so there is no
+exclusion to give a reason for. The command itself leaves out 58 points in
+constant functions and in code that parameters switch off. Coverage is part of the front-end sign-off in CI from
 RTL freeze on.
 
 Netlist simulation
