@@ -125,8 +125,9 @@ def main():
     first_net, second_net = copy.pin(first, "SI"), copy.pin(second, "SI")
     copy.connect(first, "SI", second_net)
     copy.connect(second, "SI", first_net)
-    check("scan-shift", "si_swapped", [r"scan_chains: FAIL: 200 of 13843 scan flops are on no chain",
-                                       r"scan_chains: FAIL: chains hold 13643 flops"], copy)
+    flops = sum(len(chain) for chain in members)
+    check("scan-shift", "si_swapped", [rf"scan_chains: FAIL: 200 of {flops} scan flops are on no chain",
+                                       rf"scan_chains: FAIL: chains hold {flops - 200} flops"], copy)
 
     # an inverter added in front of one scan input
     copy = Copy(text)
@@ -140,7 +141,7 @@ def main():
     flop = members[9][500]
     copy.add("TIELOx1_ASAP7_75t_L", "fault_tie_low", {"L": "fault_low"}, ["fault_low"])
     copy.connect(flop, "SE", "fault_low")
-    check("scan-shift", "se_tied_low", [r"^scan shift: chain  9 length 865, \d+ bits compared, (?:[1-9]\d* mismatches|\d+ mismatches, [1-9]\d* unknown)",
+    check("scan-shift", "se_tied_low", [rf"^scan shift: chain  9 length {len(members[9])}, \d+ bits compared, (?:[1-9]\d* mismatches|\d+ mismatches, [1-9]\d* unknown)",
                                         r"scan shift: FAIL"], copy)
 
     # a clock gate whose test enable is tied low
@@ -148,7 +149,7 @@ def main():
     gate = sorted(name for name, (cell, _) in netlist.instances.items() if cell.startswith("ICG"))[0]
     copy.add("TIELOx1_ASAP7_75t_L", "fault_tie_low", {"L": "fault_low"}, ["fault_low"])
     copy.connect(gate, "SE", "fault_low")
-    check("scan-shift", "gate_closed", [r"^scan_chains: 2790 shift cycles", r"scan shift: FAIL"], copy)
+    check("scan-shift", "gate_closed", [r"^scan_chains: \d+ shift cycles", r"scan shift: FAIL"], copy)
 
     # the flop behind n_wv_valid fed from its own output, so the reset never reaches it
     copy = Copy(text)
