@@ -212,6 +212,11 @@ r97    be77aad     r95 in the main build folder;   sign-off      +2.4     0.0   
                    release 1.5 layout
 r98    ffce9ba     make signoff-record: SIGNOFF    sign-off      +2.4     0.0      +8.7     66        0     84,628   12,131
                    PASS, 28 passed
+r99    b101e3a     CI script on a fresh clone:     CI                                       66        0     84,628   12,131
+                   29 of 31 steps, check-placed
+                   and gate-faults failed
+r100   ed454d2     CI script on a fresh clone:     CI                                       66        0     84,628   12,131
+                   31 of 31, top-rate open
 =====  ==========  ==============================  ============  =======  =======  =======  ========  ====  =======  ========
 
 Runs r05 and r06 are timed with propagated clocks after the tree and repair,
@@ -264,7 +269,8 @@ checks on the changed layout of ``tce-eco1`` (r80 ran only the comparison
 with the null change, whose clock figure the change column gives), and r85
 is its whole run. Cells and area are the release 1.2 layout's.
 
-Release 1.5 has its layout trials and whole run in ``r91_r98_release15``.
+Release 1.5 has its layout trials, whole runs and CI trials in
+``r91_r98_release15``.
 Runs r91 to r96 are the flow's own final report (r96 its tree stage, where
 it was stopped), each from the commit named with the change of that row
 still uncommitted where the run came first; r91's sign-off reading was

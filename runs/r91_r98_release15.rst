@@ -145,6 +145,19 @@ release 1.4's 685.64 ps (709.44 before). The r97 models give ``clk``
 684.5 ps at SS, 556.9 at TT and 506.0 at FF, and ``make check-views``
 passes 93 items.
 
+CI on a fresh clone
+-------------------
+
+The CI script ran on fresh clones with an empty HOME. On commit b101e3a
+(run r99, 18 minutes) it rebuilt the r97 layout byte for byte (final DEF,
+database e15cb52a..., GDS and every view equal to the main build's), and 29
+of its 31 steps passed: ``check-placed`` read -17.4 ps of setup with ideal
+clocks, which is now listed (``placed/setup/func``), and ``gate-faults``
+missed three faults only because their expected messages named release
+1.2's chain sizes and shift cycles, which the cases now take from the
+netlist under test. On commit ed454d2 (run r100, 19 minutes) all 31 steps
+passed, with ``top-rate`` open as listed, and the same final DEF.
+
 Not checked
 -----------
 
