@@ -401,8 +401,11 @@ Metal-only changes
 
 A change that uses the spare cells alters signal wiring and vias on V1 to M4
 only. The cells' own layers, M1, every layer from V4 up, the supply grid, the
-clock trunk, the pins and every placement stay as built. Revision 2 (release
-1.3) was made this way, and its stage is the pattern for later changes:
+clock trunk, the pins and every placement stay as built. Revision 2 (releases
+1.3 and 1.4) was made this way on the release 1.2 layout, and its stage is the
+pattern for later changes. Its make files now lie in ``eco/make`` and run at
+commit 59977eb; release 1.5 builds revision 2 from the RTL on a layout of its
+own, whose spare cells are placed as before:
 
 1. ``make eco-base`` rebuilds the release 1.2 database and stops unless its
    SHA-256 digest equals the one in ``eco/base.sha256``.

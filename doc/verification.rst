@@ -357,6 +357,10 @@ different layouts, constraints or bench.
 Revision 2
 ----------
 
+This section gives the checks of the metal change of releases 1.3 and 1.4,
+whose make files lie in ``eco/make`` and run at commit 59977eb. Release 1.5
+holds revision 2 in ``rtl/`` and ``tb/`` and runs none of them.
+
 The testbench of revision 2 is the release 1.2 testbench with
 ``eco/tb.patch`` applied to a copy (``make eco-bench``). The expected ID
 comes from the define ``TCE_ID`` of the variant's design description, and
