@@ -568,7 +568,9 @@ of the platform's ``setRC.tcl``, as the sign-off command does, so the SPEF
 files hold the parasitics that sign-off times. The router's own extraction
 read 9.5% more wire capacitance, which put the slow model's minimum period of
 ``clk`` at 689.9 ps in release 1.2 and 709.4 ps in release 1.4, against 687.7
-and 685.6 ps from the sign-off parasitics.
+and 685.6 ps from the sign-off parasitics. The release 1.5 models (layout
+r97) give ``clk`` 684.5 ps at SS, 556.9 ps at TT and 506.0 ps at FF, and
+``reg_clk`` 524.8 ps at SS.
 
 The SRAM views are typical-only (0.70 V, 25 °C). The figures below rest on
 them and are estimates.
@@ -652,10 +654,12 @@ and 1%, and each model's minimum period of a clock to that clock's period in
 the constraints of its mode. The model's table is read at the sample load plus
 the pin capacitance that the model gives the output, because that capacitance
 holds the block's own wire to the port and a timer adds it to the load. Read
-so, the release 1.1 models lie within 0.3 ps of flat timing at every corner
-and in both modes. The models of release 1.2 are written and checked by the
-release run, and their figures and digests are those of that run, given in the
-Tulear-TCE overview, section Release 1.2.
+so, the release 1.5 models lie within 0.4 ps of flat timing at every corner
+and in both modes (layout r97), where flat timing starts at the registers,
+since in shift mode the reset's pass-through arc is a path of its own. The
+models of each release are written and checked by its release run, and their
+figures and digests are those of that run, given in the Tulear-TCE overview,
+section of that release.
 
 The abstract of releases 1.0 and 1.1, whose pins are the same, has been read
 by the router in an empty test floorplan (``make check-abstract``): every one
