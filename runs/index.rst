@@ -217,6 +217,10 @@ r99    b101e3a     CI script on a fresh clone:     CI                           
                    and gate-faults failed
 r100   ed454d2     CI script on a fresh clone:     CI                                       66        0     84,628   12,131
                    31 of 31, top-rate open
+r101   ed454d2     make signoff on that clone:     sign-off      +2.4     0.0      +8.7     66        0     84,628   12,131
+                   32 of 32, top-rate open
+r102   ce63f29     signoff run --release: PASS,    sign-off      +2.4     0.0      +8.7     66        0     84,628   12,131
+                   29 passed, lock compared
 =====  ==========  ==============================  ============  =======  =======  =======  ========  ====  =======  ========
 
 Runs r05 and r06 are timed with propagated clocks after the tree and repair,

@@ -158,6 +158,20 @@ missed three faults only because their expected messages named release
 netlist under test. On commit ed454d2 (run r100, 19 minutes) all 31 steps
 passed, with ``top-rate`` open as listed, and the same final DEF.
 
+``make signoff`` on the r100 clone (run r101) passed its 32 steps in 29
+minutes, ``top-rate`` open as listed: the flow stages were current, and the
+whole ``signoff run`` gave SIGNOFF PASS with 28 passed and the record check
+17 of 17 (the clone lies apart from the lock, so the lock check had nothing
+to compare). ``signoff run --release`` in the working build (run r102) gave
+SIGNOFF PASS with 29 passed, the lock compared (3 of 3) and the record 17 of
+17.
+
+::
+
+  PASS  lock         3 of 3 items passed, 0 s
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF PASS tce: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 Not checked
 -----------
 
