@@ -221,6 +221,8 @@ r101   ed454d2     make signoff on that clone:     sign-off      +2.4     0.0   
                    32 of 32, top-rate open
 r102   ce63f29     signoff run --release: PASS,    sign-off      +2.4     0.0      +8.7     66        0     84,628   12,131
                    29 passed, lock compared
+r103   56e05bf     DRC draws seeds 2 to 6, all     drc                                                0     84,628   12,131
+                   clean: 214 of 370 windows
 =====  ==========  ==============================  ============  =======  =======  =======  ========  ====  =======  ========
 
 Runs r05 and r06 are timed with propagated clocks after the tree and repair,

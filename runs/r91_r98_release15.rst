@@ -177,6 +177,9 @@ Not checked
 
 The pins were not held: 1,098 of the 1,290 signal pins of the r97 layout lie
 elsewhere than in release 1.4, by up to 105.8 um (a comparison with the final
-DEF of release 1.2 rebuilt at commit 59977eb, whose pins release 1.4 keeps). One DRC draw covers 74 of the 370 die windows of this layout. The
+DEF of release 1.2 rebuilt at commit 59977eb, whose pins release 1.4 keeps). Six DRC draws (the record run's and seeds 2 to 6, run r103, each clean) cover
+214 of the 370 die windows of this layout; the 156 left all hold cells or
+routing, 50 of them wholly inside macro outlines, and the last two seeds
+still added 17 and 13 windows. The
 router's own final report and ECO step still use its own extraction. The
 reset hold figures are a probe, not a committed check.
