@@ -199,22 +199,31 @@ module tce_tag_fill (
     end
   end
 
-  // a hit joins the retry list as a miss does while the list holds an id of its set, so that no
-  // request overtakes an older one of its line that waits there; a slot's own waiters are older than
-  // every id in the list and never wait
+  // a burst replay that hits joins the retry list as a miss does while the list holds an id of its
+  // set, because a fill can complete between an older replay of its line and its own; new requests
+  // meet no such fill, and n_req_ready stays low while burst replays are in lookup
+  logic burst_replay_plan;
+  logic burst_replay_s0;
+  logic burst_replay_s1;
   logic slot_replay_plan;
   logic slot_replay_s0;
   logic slot_replay_s1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      slot_replay_plan <= 1'b0;
-      slot_replay_s0   <= 1'b0;
-      slot_replay_s1   <= 1'b0;
+      burst_replay_plan <= 1'b0;
+      burst_replay_s0   <= 1'b0;
+      burst_replay_s1   <= 1'b0;
+      slot_replay_plan  <= 1'b0;
+      slot_replay_s0    <= 1'b0;
+      slot_replay_s1    <= 1'b0;
     end else begin
-      slot_replay_plan <= replay_grant & ~replay_burst;
-      slot_replay_s0   <= slot_replay_plan;
-      slot_replay_s1   <= slot_replay_s0;
+      burst_replay_plan <= replay_grant & replay_burst;
+      burst_replay_s0   <= burst_replay_plan;
+      burst_replay_s1   <= burst_replay_s0;
+      slot_replay_plan  <= replay_grant & ~replay_burst;
+      slot_replay_s0    <= slot_replay_plan;
+      slot_replay_s1    <= slot_replay_s0;
     end
   end
 
@@ -245,7 +254,7 @@ module tce_tag_fill (
     end
   end
 
-  assign s1_defer = retry_sets[line[5:0]] & ~slot_replay_s1;
+  assign s1_defer = retry_sets[line[5:0]] & burst_replay_s1;
 
   // list updates
   logic       pop_last;
@@ -753,6 +762,7 @@ module tce_tag_fill (
   end
 
   assign hold_ready = (|slot_writing) | list_busy[RETRY] | list_busy[BURST]
+                      | burst_replay_plan | burst_replay_s0 | burst_replay_s1
                       | (flush_state == FLUSH_WALK) | (flush_state == FLUSH_DRAIN);
 
   // assertions
@@ -786,6 +796,12 @@ module tce_tag_fill (
                         slot_phase[1] == SLOT_FETCH, slot_phase[0] == SLOT_FETCH};
   endproperty
   assert property (fetching_copy);
+
+  property burst_replay_in_lookup;
+    @(posedge clk) disable iff (!rst_n)
+      burst_replay_s1 |-> s1_lookup;
+  endproperty
+  assert property (burst_replay_in_lookup);
 
   property burst_start_quiet;
     @(posedge clk) disable iff (!rst_n)
