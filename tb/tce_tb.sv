@@ -2797,7 +2797,7 @@ module tce_tb;
     // access in the first cycle after it
     reset_noise = 1'b1;
     fork
-      core_reset_pulse(8);
+      core_reset_pulse(12);
       begin
         wait (!rst_n);
         host(1'b1, REG_REALM_EN_LO, 32'h0000_101e, data, done);
@@ -2839,7 +2839,7 @@ module tce_tb;
         host(1'b1, REG_REALM_EN_HI, 32'h0000_0f00, data, done);
         begin
           repeat (2 * phase) @(posedge reg_clk);
-          core_reset_pulse(8);
+          core_reset_pulse(12);
         end
       join
       g_left = 0;
@@ -2864,7 +2864,7 @@ module tce_tb;
           reg_drive_point();
           #(clk_period_ns * step + 0.102);
           rst_n = 1'b0;
-          #(clk_period_ns * 8.0);
+          #(clk_period_ns * 12.0);
           rst_n = 1'b1;
         end
       join
@@ -2875,7 +2875,7 @@ module tce_tb;
     end
 
     // a register access starting in the first reg_clk cycle after the reset
-    core_reset_pulse(8);
+    core_reset_pulse(12);
     reg_check(REG_ID, ID_VALUE);
     reg_check(REG_KEY_VALID_LO, 32'd0);
     traffic(40);
@@ -2982,7 +2982,7 @@ module tce_tb;
           rst_n = 1'b0;
           reg_reset_assert();
           fork
-            #(clk_period_ns * 8.0) rst_n = 1'b1;
+            #(clk_period_ns * 12.0) rst_n = 1'b1;
             #(reg_period_ns * 4.0) reg_rst_n = 1'b1;
           join
         end
@@ -3041,7 +3041,7 @@ module tce_tb;
         3: set_base(34'(rnd()) << 8);
         4: flush_check();
         5: begin
-          core_reset_pulse(8);
+          core_reset_pulse(12);
           for (int realm = 1; realm <= 4; realm++)
             load_key(realm, keys_used[realm]);
           set_enables(64'h0000_0000_0000_101e);
@@ -3237,7 +3237,7 @@ module tce_tb;
       fail("REALM_FAULT is not set before the reset, so the reset test proves nothing");
     wait_cycles(100);
     fork
-      core_reset_pulse(8);
+      core_reset_pulse(12);
       begin
         wait (!rst_n);
         g_left = 0;
@@ -3259,7 +3259,7 @@ module tce_tb;
     #(drive_ns + 0.01);
     offer(READ, line_of(hot_regions[3], 3), 4, -1, id);
     @(posedge clk);
-    core_reset_pulse(8);
+    core_reset_pulse(12);
     wait_idle();
     fault_expect(1'b0, 0);
 
@@ -3270,7 +3270,7 @@ module tce_tb;
 
   // An access is taken at the first reg_clk edge after reg_req rises and crosses the two-flop
   // synchronizer of the core, so the core latches it at the third clk edge behind that reg_clk edge.
-  // The core reset is raised just before that edge and held for eight cycles, and the access is
+  // The core reset is raised just before that edge and held for twelve cycles, and the access is
   // performed again once the reset has ended.
   task automatic reset_on_latch(input bit write, input logic [11:0] address, input logic [31:0] data,
                                 output logic [31:0] rdata);
@@ -3289,7 +3289,7 @@ module tce_tb;
         latch_edge += 2 * clk_period_ns;
         #(latch_edge - 0.3 - $realtime);
         rst_n = 1'b0;
-        repeat (8) @(posedge clk);
+        repeat (12) @(posedge clk);
         #(drive_ns / 2.0);
         rst_n = 1'b1;
       end
