@@ -230,8 +230,9 @@ Revision 2
 
 Revision 2 (release 1.3) adds the ``REALM_FAULT`` register of the interface
 description and reads 0x54434502 as its ID. It is the same design as revision 1
-in every other respect, and it was made in metal on the release 1.2 layout, so
-its RTL is kept as a patch (``eco/rtl.patch``) applied to a copy of ``rtl/``.
+in every other respect, and it was made in metal on the release 1.2 layout.
+``rtl/`` holds revision 2 in the form of the release 1.4 metal change. The patches in ``eco/`` give the release 1.3 and 1.4 changes on
+the release 1.2 RTL and run at commit 59977eb.
 ``tce_check`` drives two more outputs, ``disabled_seen`` (a lookup ends in
 stage 2 with the disabled verdict, ``s2_done`` and ``s2_disabled``) and
 ``disabled_realm`` (``s2_realm``), which ``tce_cache`` and the top carry to
