@@ -102,9 +102,15 @@ Run                  Contents
                      a read and a write of one line in every order that begins with the
                      write; 1,440 timings of each order (tag returns of 98 to 113 cycles,
                      six cycles for the read that fills the list, five gap patterns),
-                     594 of them distinct by acceptance and answer cycles; each verdict
+                     592 of them distinct by acceptance and answer cycles; each verdict
                      and tweak against the last tag store accepted before it, and the
                      run fails with fewer than 32 distinct timings in an order
+``make top-hit``     every fill slot busy and a read of an uncached tag line sent to the
+                     retry list, then a write or a tag store that hits another tag line of
+                     the set, accepted one, two or three cycles after the read; the verdict
+                     must be sampled at edge 4 (tag lines answered 300 cycles after their
+                     fetch, data 20 cycles after its read), and a case fails when an
+                     acceptance leaves its planned cycle
 ``make top-rate``    the interface's sustained workload with every data read answered
                      135 cycles after its request, both beats within 146 cycles of
                      acceptance; passes at one line every two cycles

@@ -8,7 +8,7 @@ FAST_CELL_LIBS = $(subst _SS_,_FF_,$(SLOW_CELL_LIBS))
 SDC_SHIFT     ?= constraints/tce_shift.sdc
 
 # each step runs on its own, and a failing one does not stop the next
-CI_STEPS ?= signoff-front model-test unit top-order top-rate top-rate-bound setup synth floorplan place signoff-early check-floorplan \
+CI_STEPS ?= signoff-front model-test unit top-order top-hit top-rate top-rate-bound setup synth floorplan place signoff-early check-floorplan \
   check-placed route eco final check-routed check-final check-dont-use check-spares equivalence-final scan-shift reset-x \
   views check-views check-abstract check-withdrawn check-faults gate-faults view-faults check-gds-stamps
 

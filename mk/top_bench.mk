@@ -4,19 +4,22 @@ TOP_RETURN    ?= 135
 TOP_BOUND     ?= 125
 TOP_WINDOW    ?= 32000
 
-.PHONY: top-order top-rate top-rate-bound
+.PHONY: top-order top-hit top-rate top-rate-bound
 
 # $(1) log, $(2) plusargs
 define top_bench
 	@mkdir -p $(TOP_BENCH_DIR)
 	@status=0; $(TOP_BENCH_SIM) $(2) > $(1) 2>&1 || status=$$?; \
-	grep "^order\|^rate\|^FIGURE\|^BENCH" $(1); \
+	grep "^order\|^hit\|^rate\|^FIGURE\|^BENCH" $(1); \
 	echo "exit $$status, log $(1)"; \
 	[ $$status -eq 0 ] && tail -5 $(1) | grep -q "^BENCH PASS"
 endef
 
 top-order:
 	$(call top_bench,$(TOP_BENCH_DIR)/order.log,+test=order)
+
+top-hit:
+	$(call top_bench,$(TOP_BENCH_DIR)/hit.log,+test=hit)
 
 # data reads answered TOP_RETURN cycles after their request, which puts the second beat up to
 # 146 cycles after the read's acceptance

@@ -320,6 +320,8 @@ module tce_top_tb;
   // memory controller
 
   int tag_answer_first = -1;
+  int tag_fetches = 0;
+  int tag_fetch_last = 0;
 
   typedef struct {
     logic [6:0] id;
@@ -374,6 +376,8 @@ module tce_top_tb;
       if (s_mreq_id[5:2] !== 4'd0)
         fail($sformatf("tag fetch with s_mreq_id %02h", s_mreq_id));
       schedule_response(cycle + tag_latency_min + below(tag_latency_max - tag_latency_min + 1));
+      tag_fetches++;
+      tag_fetch_last = cycle;
       if (window_on)
         window_fetches++;
     end else begin
@@ -599,6 +603,8 @@ module tce_top_tb;
     read_open = -1;
     responses.delete();
     tag_answer_first = -1;
+    tag_fetches = 0;
+    tag_fetch_last = 0;
     write_back_address.delete();
     write_back_data.delete();
     write_half = 1'b0;
@@ -758,6 +764,96 @@ module tce_top_tb;
     $display("order: %0d of %0d cases failed", failed, cases);
   endtask
 
+  // hit test: a write or tag store that hits while a miss of its set waits in the retry list
+
+  // tag line A is cached, tag line B of the same set is not, and the busy slots' reads use sets 10 to 13
+  localparam logic [5:0] HIT_SET = 6'd9;
+  localparam logic [22:0] HIT_HIGH = 23'h00456;
+  localparam logic [22:0] RETRY_HIGH = 23'h00789;
+  localparam logic [22:0] BUSY_HIGH = 23'h01000;
+  localparam int HIT_VERDICT_EDGE = 4;
+
+  int hit_failed = 0;
+  int hit_cases = 0;
+
+  task automatic hit_case(input int kind, input int offset);
+    logic [33:0] hit_line;
+    logic [15:0] tags;
+    int fetches;
+    int wait_start;
+    int miss_at;
+    int hit_at;
+    int verdict_edge;
+    string name;
+    string answer;
+    restart();
+    case_errors = 0;
+    case_first = "";
+    data_latency = 20;
+    tag_latency_min = 300;
+    tag_latency_max = 300;
+    hit_line = {HIT_HIGH, HIT_SET, 5'd3};
+    tags = tags_of(hit_line);
+    name = kind == WRITE ? "write" : "tag store";
+
+    // tag line A cached
+    send(0, READ, hit_line, 0, int'(tags[3:0]), 1, "read of H");
+    wait_idle(1000);
+
+    // every fill slot busy
+    fetches = tag_fetches;
+    for (int k = 0; k < 4; k++)
+      send(0, READ, {BUSY_HIGH + 23'(k), HIT_SET + 6'(k + 1), 5'(k)}, 0, k, 2 + k, "read of a busy slot");
+    wait_start = cycle;
+    while (tag_fetches - fetches < 4 && cycle - wait_start < 200)
+      @(posedge clk);
+    if (tag_fetches - fetches != 4)
+      fail($sformatf("%0d tag fetches on s_mreq for the four reads that fill the slots, expected 4",
+                     tag_fetches - fetches));
+
+    // the miss goes to the retry list, the hit follows it
+    miss_at = cycle + 4;
+    hit_at = miss_at + offset;
+    send(miss_at, READ, {RETRY_HIGH, HIT_SET, 5'd3}, 0, 5, 6, "read of B");
+    if (kind == WRITE)
+      send(hit_at, WRITE, hit_line, 0, int'(tags[3:0]), 7, "write of H");
+    else
+      send(hit_at, STORE, hit_line, 0, 15 - int'(tags[3:0]), 7, "tag store of H");
+    wait_idle(2000);
+
+    // the read of B must wait for a slot to free, which shows that it went to the retry list
+    if (tag_fetches - fetches != 5 || tag_fetch_last - miss_at < tag_latency_min)
+      fail($sformatf("bench: the read of B was fetched %0d cycles after its acceptance, before a slot freed",
+                     tag_fetch_last - miss_at));
+    if (pending[6].accepted != miss_at)
+      fail($sformatf("read of B accepted at %0d, planned at %0d", pending[6].accepted, miss_at));
+    if (pending[7].accepted != hit_at)
+      fail($sformatf("%s of H accepted at %0d, planned at %0d, %0d cycles after the read of B", name,
+                     pending[7].accepted, hit_at, offset));
+    verdict_edge = pending[7].verdict_cycle - pending[7].accepted;
+    answer = $sformatf("verdict %0d at edge %0d", pending[7].verdict, verdict_edge);
+    if (pending[7].verdict_cycle == 0) begin
+      answer = "no verdict";
+      fail($sformatf("no n_wv for %s", describe(7)));
+    end else if (verdict_edge != HIT_VERDICT_EDGE)
+      fail($sformatf("n_wv of %s sampled at edge %0d after its acceptance, expected edge %0d", describe(7),
+                     verdict_edge, HIT_VERDICT_EDGE));
+
+    hit_cases++;
+    if (case_errors > 0)
+      hit_failed++;
+    $display("hit %s %0d cycle%s after the miss: accepted at %0d, %s, tag line B fetched at %0d: %s", name, offset,
+             offset == 1 ? "" : "s", pending[7].accepted - pending[6].accepted, answer, tag_fetch_last - miss_at,
+             case_errors == 0 ? "pass" : {"FAIL, ", case_first});
+  endtask
+
+  task automatic test_hit();
+    for (int kind = WRITE; kind <= STORE; kind++)
+      for (int offset = 1; offset <= 3; offset++)
+        hit_case(kind, offset);
+    $display("hit: %0d of %0d cases failed", hit_failed, hit_cases);
+  endtask
+
   // rate test: a sustained workload at fixed data-read latency
 
   logic [28:0] hot [32];
@@ -914,6 +1010,7 @@ module tce_top_tb;
     case (test_name)
       "order": test_order();
       "rate": test_rate(return_cycles, window_length);
+      "hit": test_hit();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
