@@ -125,16 +125,21 @@ fill's first write until the last replay of that slot has entered the ingress
 register.
 
 A miss that can neither join nor allocate a slot, and every miss accepted after
-it while it waits, goes to the retry list in acceptance order. A hit also goes
-there while the list holds an ID of its set, so that no lookup of a line takes
-effect while an older request of that line waits in the list. A 64-bit mask
-marks the sets that have an ID in the list and clears when a burst takes the
-whole list. A slot's own replays never wait on it, because every ID in the
-retry list is younger than the waiters of every slot. While the retry list
-holds an ID, ``n_req_ready`` is low. When a slot frees, the retry list is
-replayed, ahead of new requests. A replay that goes back to the list marks its
-set again, so a later replay of the same burst, or a request accepted as the
-burst ends, waits behind it.
+it while it waits, goes to the retry list in acceptance order. While the retry
+list holds an ID, ``n_req_ready`` is low. When a slot frees, the retry list is
+replayed in a burst, ahead of new requests. A fill can complete during a
+burst, so a burst replay that hits also goes back to the list while the list
+holds an ID of its set. A 64-bit mask marks the sets that have an ID in the
+list and clears when a burst takes the whole list. ``n_req_ready`` stays low
+until the last burst replay has passed its tag compare, so no new request is
+looked up beside a burst replay.
+
+Other lookups never wait on the mask, so a hit keeps its verdict at edge 4.
+A slot's own replays are older than every ID in the retry list. A new request
+accepted before ``n_req_ready`` falls can meet an older request of its line in
+the list only on a line that is not cached, and no fill completes before its
+tag compare, because the fill holds ``n_req_ready`` low from its first write
+and writes the address tag last.
 
 A slot issues its fetch only after every write-back of the same tag line has
 been requested, and tag requests leave in the order in which their slots were
@@ -683,9 +688,9 @@ side with unbounded latency, and the bypass of the valid, dirty and
 pseudo-LRU bits as its net effect. Neither model reaches a hit that would
 overtake an older request of its line in the retry list, because that takes a
 burst whose replay goes back to the list while another slot still fetches,
-with five requests in flight. The hit's wait in the retry list is therefore
-checked by the top-level order test alone (Verification, section
-Top-level tests).
+with five requests in flight. The burst replay's wait in the retry list, and
+the edge-4 verdict of a hit beside the list, are therefore checked by the
+top-level tests alone (Verification, section Top-level tests).
 
 Floorplan
 ---------
