@@ -104,7 +104,7 @@ signoff-record:
 # from a clean checkout to the GDS, then the command and the project's own checks, each on its own
 SIGNOFF_STEPS ?= setup synth floorplan place cts route eco final signoff-full check-floorplan check-placed \
   check-routed check-final check-dont-use check-spares equivalence-final scan-shift reset-x views check-views check-abstract \
-  check-withdrawn check-faults gate-faults view-faults check-gds-stamps gds-stamp-faults model-test unit top-order top-rate top-rate-bound
+  check-withdrawn check-faults gate-faults view-faults check-gds-stamps gds-stamp-faults model-test unit top-order top-hit top-rate top-rate-bound
 
 signoff:
 	$(PYTHON) scripts/ci_steps.py --make "$(MAKE)" --logs $(CHECK_DIR)/signoff $(SIGNOFF_STEPS)

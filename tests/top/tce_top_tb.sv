@@ -38,7 +38,9 @@ module tce_top_tb;
     forever #2.5 reg_clk = ~reg_clk;
   end
 
-  logic rst_n = 1'b0;
+  // the core reset falls after time 0, so that the reset synchronizer sees an edge before the first clk edge
+  logic rst_n = 1'b1;
+  initial #0.1 rst_n = 1'b0;
   logic reg_rst_n = 1'b0;
   logic n_req_valid = 1'b0;
   logic n_req_ready;
