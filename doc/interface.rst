@@ -241,7 +241,7 @@ sustains it when, over the measured window,
   victims are dirty,
 * at most one request in sixteen is a tag store,
 * ``n_rd_ready``, ``s_mreq_ready`` and ``s_mwd_ready`` stay high,
-* each read's two beats return within 136 cycles of the read's acceptance on
+* each read's two beats return within 128 cycles of the read's acceptance on
   ``n_req``, and
 * each tag line returns within 100 cycles of its fetch.
 

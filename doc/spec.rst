@@ -581,15 +581,17 @@ follow from the interface's conditions.
 * The ingress register has two cycles for each line. A lookup takes one, a
   tag store one more, a fill four, each replay one and a dirty victim four.
   With one tag store in sixteen requests and half the victims dirty, misses
-  must stay below one line in seven. The interface states one in eight.
+  must stay below one line in seven. The interface states one in 64.
 * A read holds its ID from acceptance until its second beat leaves, and a
   write until its tweak. At 0.5 lines a cycle the 64 IDs give each line 128
   cycles on average. Two thirds of the lines are reads, and each holds its ID
   for its return time, its wait for admission and the tweak's latency, so the
-  IDs run out first. The top-level rate test measures the bound with every
-  read answered at a fixed time: the rate holds with both beats back within
-  136 cycles of acceptance, and with returns up to 146 cycles it falls to one
-  line every 2.032 cycles, with all 64 IDs pending.
+  IDs run out first. A read leaves no sooner than 31 cycles after its second
+  beat, because the tweak unit admits it only once both beats are in. The
+  top-level rate test returns every read's second beat at the bound after its
+  acceptance. The rate holds with reads back within 128 cycles, and at 136
+  cycles it falls to one line every 2.010 cycles, because the lines ready for
+  admission run out.
 
 Memories
 --------

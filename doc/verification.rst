@@ -111,20 +111,71 @@ Run                  Contents
                      must be sampled at edge 4 (tag lines answered 300 cycles after their
                      fetch, data 20 cycles after its read), and a case fails when an
                      acceptance leaves its planned cycle
-``make top-rate``    the interface's sustained workload with every data read answered
-                     135 cycles after its request, both beats within 146 cycles of
-                     acceptance; passes at one line every two cycles
-``make top-rate-``   the same with reads answered after 125 cycles, both beats within
-``bound``            136 cycles, over a window of 32,000 cycles
+``make top-rate``    the interface's sustained workload with the second beat of every
+                     data read on the last free ``s_mrd`` cycle within 136 cycles of the
+                     read's acceptance, over a window of 8,000 cycles; fails above one
+                     line every two cycles or with a read back later than the bound
+``make top-rate-``   the same at 128 cycles, over a window of 32,000 cycles
+``bound``
 ===================  ======================================================================
 
 The order test fails 744 of its 8,640 cases on the RTL before the retry-list
 rule for hits (commit 48be9bc), all with the last four requests accepted back
-to back ahead of the retry burst, and passes all of them after it. The rate
-run at 146 cycles gives 2.032 cycles a line with all 64 IDs pending, which is
-listed as a miss (``release15/read-return-rate``), and the run at 136 cycles
-gives 2.000. Both rate runs check every read's data, every verdict and tweak,
-and that each request leaves once.
+to back ahead of the retry burst, and passes all of them after it.
+
+The rate test answers each data read against its acceptance on ``n_req``, so
+nearly every read returns exactly at the bound. The second beat is booked
+on the last ``s_mrd`` cycle within the bound that no other beat holds, and the
+first beat 0 to 2 cycles ahead of it. Tag lines return 40 to 90 cycles after
+their fetch, and a tag beat moves a data beat booked on its cycle to an
+earlier free one. The run fails when a read's second beat comes later than
+the bound or when the cycles per line, printed to three decimals, exceed
+2.000. It also checks every read's data, every verdict and tweak, and that
+each request leaves once.
+
+========  ==========================  ==========================
+Bound     Cycles per line, 8,000      Cycles per line, 32,000
+========  ==========================  ==========================
+120       2.000                       2.000
+124       2.000                       2.000
+126       2.000                       2.000
+128       2.000                       2.000
+130       2.001                       2.000
+132       2.002                       2.001
+134       2.005                       2.004
+136       2.010                       2.011
+========  ==========================  ==========================
+
+The figures are those of seed 1. At 128 cycles both windows give 2.000 with
+seeds 1, 2 and 3 (1.999 with seed 2 over 8,000 cycles), so the interface
+states 128 cycles. At 130 cycles the 32,000-cycle window still gives 2.000
+with all three seeds, but the 8,000-cycle window gives 2.001 with seeds 1
+and 3, because a few lost admission slots already show there. The run at 136
+cycles fails and is listed as a miss (``release15/read-return-rate``).
+
+The IDs set the limit. The requester refills every freed ID at once, so the
+IDs stay in use and the mean hold comes to 126.3 to 127.0 ID cycles a line at
+every bound, against the 128 that 64 IDs allow at two cycles a line. Only the
+split of the read's hold moves with the bound:
+
+=====  ==============  ==============  ==============  ==============  ==============
+Bound  Read, return    Read, leave     Read, total     Write           Tag store
+=====  ==============  ==============  ==============  ==============  ==============
+120    120.0           52.9            172.9           32.2            4.0
+130    130.0           42.8            172.7           32.6            4.0
+136    136.0           38.0            174.0           32.2            4.0
+=====  ==============  ==============  ==============  ==============  ==============
+
+The hold times are means in cycles over the 32,000-cycle window, seed 1,
+from acceptance to the ID's release on ``n_rd``, ``n_wt`` or ``n_wv``. A
+read leaves no sooner than 31 cycles after its second beat, because the
+tweak unit admits a read only once both beats are in the holding buffer. A
+write leaves no sooner than 30 cycles after its acceptance. The part of the
+read's leave time above 31 cycles is the wait for admission, and it shrinks
+from 21.9 cycles at 120 to 7.0 at 136. From about 12 cycles of wait down,
+at 130 cycles and above, some admission slots find no line ready, and the
+rate drops. ``s_mrd`` is busy in 68% of the cycles at every bound, and the
+holding buffer has an entry for every ID, so neither binds.
 
 Mutants and coverage
 --------------------

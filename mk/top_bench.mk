@@ -1,8 +1,8 @@
 # second top-level bench: tag order and sustained rate
 TOP_BENCH_DIR ?= $(BUILD)/top
-TOP_RETURN    ?= 135
-TOP_BOUND     ?= 125
-TOP_WINDOW    ?= 32000
+TOP_BOUND      ?= 136
+TOP_BOUND_HELD ?= 128
+TOP_WINDOW     ?= 32000
 
 .PHONY: top-order top-hit top-rate top-rate-bound
 
@@ -21,12 +21,10 @@ top-order:
 top-hit:
 	$(call top_bench,$(TOP_BENCH_DIR)/hit.log,+test=hit)
 
-# data reads answered TOP_RETURN cycles after their request, which puts the second beat up to
-# 146 cycles after the read's acceptance
+# every data read back within TOP_BOUND cycles of its acceptance; 136 cycles is listed as a miss
 top-rate:
-	$(call top_bench,$(TOP_BENCH_DIR)/rate_$(TOP_RETURN).log,+test=rate +return=$(TOP_RETURN))
+	$(call top_bench,$(TOP_BENCH_DIR)/rate_$(TOP_BOUND).log,+test=rate +bound=$(TOP_BOUND))
 
-# the return time up to which the interface states the rate, over a longer window, since 8,000
-# cycles read 2.000 and 2.001 in turn there
+# the bound that the interface states, over a longer window
 top-rate-bound:
-	$(call top_bench,$(TOP_BENCH_DIR)/rate_$(TOP_BOUND).log,+test=rate +return=$(TOP_BOUND) +window=$(TOP_WINDOW))
+	$(call top_bench,$(TOP_BENCH_DIR)/rate_$(TOP_BOUND_HELD)_long.log,+test=rate +bound=$(TOP_BOUND_HELD) +window=$(TOP_WINDOW))

@@ -209,6 +209,17 @@ module tce_top_tb;
   int return_max = 0;
   int read_latency_max = 0;
   int tag_return_max = 0;
+  int window_beats = 0;
+  int ids_full_cycles = 0;
+  int request_stall_cycles = 0;
+
+  // ID hold times, acceptance to release, of the requests that leave in the window
+  longint hold_sum [3] = '{0, 0, 0};
+  int hold_count [3] = '{0, 0, 0};
+  longint read_return_sum = 0;
+  longint read_leave_sum = 0;
+  int read_leave_min = -1;
+  int write_hold_min = -1;
 
   function automatic void accept(input logic [63:0] word);
     int id;
@@ -247,21 +258,35 @@ module tce_top_tb;
   endfunction
 
   function automatic void complete(input int id);
+    int held;
+    int returned;
+    int left;
     pending[id].busy = 1'b0;
     pending_count--;
+    if (!window_on)
+      return;
+    held = cycle - pending[id].accepted;
+    hold_sum[pending[id].kind] += longint'(held);
+    hold_count[pending[id].kind]++;
     if (pending[id].kind == STORE)
       return;
-    if (window_on) begin
-      window_lines++;
-      if (window_first < 0)
-        window_first = cycle;
-      window_last = cycle;
-    end
-    if (pending[id].kind == READ && window_on) begin
-      if (pending[id].memory_done - pending[id].accepted > return_max)
-        return_max = pending[id].memory_done - pending[id].accepted;
-      if (cycle - pending[id].accepted > read_latency_max)
-        read_latency_max = cycle - pending[id].accepted;
+    if (pending[id].kind == WRITE && (write_hold_min < 0 || held < write_hold_min))
+      write_hold_min = held;
+    window_lines++;
+    if (window_first < 0)
+      window_first = cycle;
+    window_last = cycle;
+    if (pending[id].kind == READ) begin
+      returned = pending[id].memory_done - pending[id].accepted;
+      left = cycle - pending[id].memory_done;
+      read_return_sum += longint'(returned);
+      read_leave_sum += longint'(left);
+      if (read_leave_min < 0 || left < read_leave_min)
+        read_leave_min = left;
+      if (returned > return_max)
+        return_max = returned;
+      if (held > read_latency_max)
+        read_latency_max = held;
     end
   endfunction
 
@@ -348,6 +373,102 @@ module tce_top_tb;
   int beat_gap_max = 1;
   bit beat0_first = 1'b1;
 
+  // bounded mode: data reads answered against their acceptance on n_req, and every beat
+  // booked on an s_mrd cycle of its own, held by its s_mreq_id, when its request arrives
+  bit bounded = 1'b0;
+  int return_bound = 136;
+  int slot_owner [int];
+
+  function automatic int last_free(input int low, input int high);
+    for (int slot = high; slot >= low; slot--)
+      if (!slot_owner.exists(slot))
+        return slot;
+    return -1;
+  endfunction
+
+  function automatic int first_free(input int low);
+    int slot;
+    slot = low;
+    while (slot_owner.exists(slot))
+      slot++;
+    return slot;
+  endfunction
+
+  function automatic void move_data_beat(input int id, input int from, input int to);
+    foreach (responses[i])
+      if (responses[i].id == 7'(id)) begin
+        if (responses[i].due0 == from)
+          responses[i].due0 = to;
+        else
+          responses[i].due1 = to;
+      end
+    slot_owner.delete(from);
+    slot_owner[to] = id;
+  endfunction
+
+  // a tag beat keeps its cycle and moves a data beat booked there to an earlier free cycle, so
+  // that tag lines stay within their 40 to 90 cycles and the read within its bound
+  function automatic int claim_for_tag(input int target);
+    int slot;
+    int earlier;
+    slot = target;
+    while (slot_owner.exists(slot)) begin
+      if (slot_owner[slot] < 64) begin
+        earlier = last_free(cycle + 1, slot - 1);
+        if (earlier >= 0) begin
+          move_data_beat(slot_owner[slot], slot, earlier);
+          break;
+        end
+      end
+      slot++;
+    end
+    slot_owner[slot] = int'(s_mreq_id);
+    return slot;
+  endfunction
+
+  function automatic void book(input int first, input int second);
+    response_t response;
+    response.id = s_mreq_id;
+    response.address = s_mreq_addr;
+    response.issued = cycle;
+    response.sent = 2'b00;
+    if (beat0_first || below(2) == 0) begin
+      response.due0 = first;
+      response.due1 = second;
+    end else begin
+      response.due0 = second;
+      response.due1 = first;
+    end
+    responses.push_back(response);
+  endfunction
+
+  // the later beat on the last free cycle within the bound, the other 0 to 2 cycles ahead of it;
+  // a read that reaches s_mreq too late for that takes the first free cycles, and the bound check
+  // reports it
+  function automatic void book_data_read(input int id);
+    int earliest;
+    int second;
+    int first;
+    earliest = cycle + 1;
+    second = last_free(earliest, pending[id].accepted + return_bound);
+    if (second < 0)
+      second = first_free(earliest);
+    slot_owner[second] = id;
+    first = last_free(earliest, second - below(3));
+    if (first < 0)
+      first = first_free(earliest);
+    slot_owner[first] = id;
+    book(first, second);
+  endfunction
+
+  function automatic void book_tag_fetch();
+    int first;
+    int second;
+    first = claim_for_tag(cycle + tag_latency_min + below(tag_latency_max - tag_latency_min + 1));
+    second = claim_for_tag(first + beat_gap_min + below(beat_gap_max - beat_gap_min + 1));
+    book(first, second);
+  endfunction
+
   function automatic void schedule_response(input int first);
     response_t response;
     int second;
@@ -377,7 +498,10 @@ module tce_top_tb;
     end else if (s_mreq_id[6]) begin
       if (s_mreq_id[5:2] !== 4'd0)
         fail($sformatf("tag fetch with s_mreq_id %02h", s_mreq_id));
-      schedule_response(cycle + tag_latency_min + below(tag_latency_max - tag_latency_min + 1));
+      if (bounded)
+        book_tag_fetch();
+      else
+        schedule_response(cycle + tag_latency_min + below(tag_latency_max - tag_latency_min + 1));
       tag_fetches++;
       tag_fetch_last = cycle;
       if (window_on)
@@ -391,7 +515,10 @@ module tce_top_tb;
       end
       pending[id].data_asked = 1'b1;
       pending[id].data = {random256(), random256()};
-      schedule_response(cycle + data_latency);
+      if (bounded)
+        book_data_read(id);
+      else
+        schedule_response(cycle + data_latency);
     end
   endfunction
 
@@ -419,23 +546,32 @@ module tce_top_tb;
     return 1'b0;
   endfunction
 
-  // one beat a cycle, the earliest due first
+  // one beat a cycle, the earliest due first; in bounded mode a data beat goes exactly on its
+  // booked cycle, and a tag beat held by a write-back takes the next cycle that no data beat booked
   function automatic void drive_memory();
     int pick;
     int pick_beat;
     int due;
     int best;
     int id;
+    bit booked;
     logic [511:0] line;
     pick = -1;
     pick_beat = 0;
     best = 0;
+    booked = 1'b0;
     s_mrd_valid = 1'b0;
     foreach (responses[i])
       for (int beat = 0; beat < 2; beat++) begin
         due = (beat == 1) ? responses[i].due1 : responses[i].due0;
-        if (responses[i].sent[beat] || due > cycle + 1)
+        if (booked || responses[i].sent[beat] || due > cycle + 1)
           continue;
+        if (bounded && !responses[i].id[6]) begin
+          pick = i;
+          pick_beat = beat;
+          booked = 1'b1;
+          continue;
+        end
         if (responses[i].id[6] && fetch_blocked(responses[i].address))
           continue;
         if (pick < 0 || due < best) begin
@@ -444,8 +580,11 @@ module tce_top_tb;
           best = due;
         end
       end
+    slot_owner.delete(cycle + 1);
     if (pick < 0)
       return;
+    if (window_on)
+      window_beats++;
     s_mrd_valid = 1'b1;
     s_mrd_id = responses[pick].id;
     s_mrd_beat = 1'(pick_beat);
@@ -455,8 +594,12 @@ module tce_top_tb;
       id = int'(responses[pick].id[5:0]);
       line = pending[id].data;
       pending[id].memory_beats[pick_beat] = 1'b1;
-      if (pending[id].memory_beats == 2'b11)
+      if (pending[id].memory_beats == 2'b11) begin
         pending[id].memory_done = cycle + 1;
+        if (bounded && cycle + 1 - pending[id].accepted > return_bound)
+          fail($sformatf("second beat of %s back %0d cycles after acceptance, over the bound of %0d", describe(id),
+                         cycle + 1 - pending[id].accepted, return_bound));
+      end
     end
     s_mrd_data = line[256 * pick_beat +: 256];
     if (responses[pick].id[6] && tag_answer_first < 0)
@@ -549,6 +692,10 @@ module tce_top_tb;
       if (window_on) begin
         window_cycles++;
         window_pending += longint'(pending_count);
+        if (pending_count == 64)
+          ids_full_cycles++;
+        if (n_req_valid && n_req_ready !== 1'b1)
+          request_stall_cycles++;
       end
     end
     #0.1;
@@ -604,6 +751,7 @@ module tce_top_tb;
     pending_count = 0;
     read_open = -1;
     responses.delete();
+    slot_owner.delete();
     tag_answer_first = -1;
     tag_fetches = 0;
     tag_fetch_last = 0;
@@ -856,7 +1004,7 @@ module tce_top_tb;
     $display("hit: %0d of %0d cases failed", hit_failed, hit_cases);
   endtask
 
-  // rate test: a sustained workload at fixed data-read latency
+  // rate test: a sustained workload with every data read back within a bound of its acceptance
 
   logic [28:0] hot [32];
   logic [28:0] to_store [$];
@@ -927,13 +1075,19 @@ module tce_top_tb;
     present(offer);
   endfunction
 
-  task automatic test_rate(input int return_cycles, input int window_length);
+  function automatic real mean(input longint sum, input int count);
+    return count == 0 ? 0.0 : real'(sum) / real'(count);
+  endfunction
+
+  task automatic test_rate(input int bound, input int window_length);
     real per_line;
     int window_start;
+    int requests;
     logic [28:0] region;
     restart();
     case_errors = 0;
-    data_latency = return_cycles;
+    bounded = 1'b1;
+    return_bound = bound;
     tag_latency_min = 40;
     tag_latency_max = 88;
     beat_gap_min = 0;
@@ -966,7 +1120,8 @@ module tce_top_tb;
     workload_on = 1'b0;
     wait_idle(5000);
 
-    $display("rate: data reads answered %0d cycles after their request, tag lines 40 to 90", return_cycles);
+    $display("rate: both beats of every data read back within %0d cycles of its acceptance, tag lines 40 to 90 cycles after their fetch",
+             bound);
     $display("rate: window of %0d cycles from cycle %0d: accepted %0d reads, %0d writes, %0d tag stores; %0d tag fetches, %0d write-backs",
              window_cycles, window_start, window_reads, window_writes, window_stores, window_fetches, window_write_backs);
     if (window_lines < 100) begin
@@ -980,6 +1135,19 @@ module tce_top_tb;
     $display("FIGURE read_latency_max %0d", read_latency_max);
     $display("FIGURE tag_return_max %0d", tag_return_max);
     $display("FIGURE pending_ids_mean %0.1f", real'(window_pending) / real'(window_cycles));
+    requests = hold_count[READ] + hold_count[WRITE] + hold_count[STORE];
+    $display("FIGURE hold_read_mean %0.1f", mean(hold_sum[READ], hold_count[READ]));
+    $display("FIGURE hold_read_return_mean %0.1f", mean(read_return_sum, hold_count[READ]));
+    $display("FIGURE hold_read_leave_mean %0.1f", mean(read_leave_sum, hold_count[READ]));
+    $display("FIGURE hold_read_leave_min %0d", read_leave_min);
+    $display("FIGURE hold_write_mean %0.1f", mean(hold_sum[WRITE], hold_count[WRITE]));
+    $display("FIGURE hold_write_min %0d", write_hold_min);
+    $display("FIGURE hold_store_mean %0.1f", mean(hold_sum[STORE], hold_count[STORE]));
+    $display("FIGURE hold_mean %0.1f", mean(hold_sum[READ] + hold_sum[WRITE] + hold_sum[STORE], requests));
+    $display("FIGURE hold_per_line %0.1f", mean(hold_sum[READ] + hold_sum[WRITE] + hold_sum[STORE], window_lines));
+    $display("FIGURE ids_full_fraction %0.3f", real'(ids_full_cycles) / real'(window_cycles));
+    $display("FIGURE request_stall_fraction %0.3f", real'(request_stall_cycles) / real'(window_cycles));
+    $display("FIGURE s_mrd_busy_fraction %0.3f", real'(window_beats) / real'(window_cycles));
     // compared as printed, to three decimals
     if (per_line >= 2.0005)
       fail($sformatf("%0.3f cycles a line, more than 2.000", per_line));
@@ -988,7 +1156,7 @@ module tce_top_tb;
   // run
 
   string test_name = "order";
-  int return_cycles = 135;
+  int return_bound_arg = 136;
   int window_length = 8000;
   int seed = 1;
 
@@ -1000,7 +1168,7 @@ module tce_top_tb;
     if (encrypt(realm_key[0], 128'h00112233445566778899aabbccddeeff) !== 128'h69c4e0d86a7b0430d8cdb78070b4c55a)
       fail("AES model fails the FIPS 197 example of appendix C.1");
     void'($value$plusargs("test=%s", test_name));
-    void'($value$plusargs("return=%d", return_cycles));
+    void'($value$plusargs("bound=%d", return_bound_arg));
     void'($value$plusargs("window=%d", window_length));
     void'($value$plusargs("seed=%d", seed));
     lcg = lcg ^ (64'(seed) * 64'h9e3779b97f4a7c15);
@@ -1011,7 +1179,7 @@ module tce_top_tb;
 
     case (test_name)
       "order": test_order();
-      "rate": test_rate(return_cycles, window_length);
+      "rate": test_rate(return_bound_arg, window_length);
       "hit": test_hit();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
