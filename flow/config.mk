@@ -88,6 +88,9 @@ export TCE_CLOCK_MAX_SKEW      = 40
 # a leaf buffer whose registers arrive more than this (ps) ahead of the mean at the slow corner gets
 # a delay buffer after the tree is built
 export TCE_CLOCK_EARLY_LEAF    = 15
+# a gate or leaf buffer whose port registers arrive more than this (ps) after the mean clk arrival
+# at the slow corner moves one level up the tree; sign-off allows 34.5 ps, 5% of the period
+export TCE_CLOCK_LATE_PORT     = 20
 export TCE_CLOCK_MAX_SLEW      = 45
 # an SRAM clock gate joins the tree this many levels above the leaf buffer nearest to it, since the
 # gate and the pin buffer behind it take about one stage more than a leaf buffer
