@@ -1,19 +1,19 @@
 name,figure,value
 tce,bench_cycles_per_line,2
 tce,bench_write_hit_latency,4
-tce,cell_area_um2,12130.5
+tce,cell_area_um2,12034.7
 tce,core_area_um2,32715
 tce,die_area_um2,33696.3
 tce,excepted_endpoints,178
 tce,exceptions,12
-tce,hold_slack_ns,0.008676
+tce,hold_slack_ns,0.00834
 tce,max_delays_ns,5.69
 tce,period_ns,0.69
-tce,power_mw,36.7879
-tce,setup_slack_ns,0.002381
-tce,synth_cells,72769
+tce,power_mw,36.9238
+tce,setup_slack_ns,0.007242
+tce,synth_cells,72736
 tce,timed_endpoints,75282
-tce,wire_length_um,719800
+tce,wire_length_um,723241
 tce-eco1,bench_cycles_per_line,2
 tce-eco1,bench_write_hit_latency,4
 tce-eco1,cell_area_um2,11982.3
