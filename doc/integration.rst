@@ -27,13 +27,13 @@ Signal pins sit on three edges, grouped by their neighbour. Every pin is
 and M5 tracks, 0.012 um off a 0.048 um grid from the block origin.
 
 =====  =====  ======  =======================  ========================================
-Edge   Layer  Pins    Span (um, r97 layout)    Ports, west to east or bottom to top
+Edge   Layer  Pins    Span (um, r106 layout)   Ports, west to east or bottom to top
 =====  =====  ======  =======================  ========================================
-north  M5     607     x 21.900 to 329.292      ``n_req_*``, ``n_wv_*``, ``rst_n`` at
-                                               x 178.380 and ``clk`` at x 185.484,
+north  M5     607     x 21.900 to 329.580      ``n_req_*``, ``n_wv_*``, ``clk`` at
+                                               x 183.468 and ``rst_n`` at x 185.484,
                                                ``n_wt_*``, ``n_rd_*``
-south  M5     568     x 49.740 to 326.124      ``s_mreq_*``, ``s_mwd_*``, ``s_mrd_*``
-west   M4     115     y 32.172 to 88.716       ``reg_*`` (with ``reg_clk`` and
+south  M5     568     x 50.316 to 355.404      ``s_mreq_*``, ``s_mwd_*``, ``s_mrd_*``
+west   M4     115     y 32.172 to 89.676       ``reg_*`` (with ``reg_clk`` and
                                                ``reg_rst_n``), then ``scan_*`` and
                                                ``test_mode``
 east   none
@@ -41,11 +41,10 @@ east   none
 
 The flow places the pins within the stretch of their group in every run.
 Every layout keeps the edges, layers and order of groups of release 1.0, but
-the pins within a group move: 1,098 of the 1,290 signal pins of the r97
-layout (release 1.5) lie elsewhere than in release 1.4, whose abstract is
-that of release 1.2, by up to 105.8 um. A chip wired to the abstract of
-release 1.4 must therefore be wired again to that of release 1.5, as one
-wired to release 1.1 had to be for release 1.2.
+the pins within a group move: 1,189 of the 1,290 signal pins of the r106
+layout (release 1.6) lie elsewhere than in release 1.5, by up to 106.4 um. A
+chip wired to the abstract of release 1.5 must therefore be wired again to
+that of release 1.6.
 
 Orientation
 -----------
@@ -211,51 +210,50 @@ Ports                                          Clock        Outside      Outside
 ``reg_rst_n``, in shift only                   ``clk``      2.25 ns      0
 =============================================  ===========  ===========  ===========
 
-The registers at the ports of ``clk`` arrive within 22.7 ps of the mean at the
-slow corner, against the sign-off limit of 34.5 ps (run r52). The worst setup
-path of the block runs from ``s_mrd_id`` into the enable of a line-buffer gate
-of the fill unit and has 2.3 ps of slack at SS (run r52), so ``s_mrd_id``
-fails inside the block if it exceeds its budget by more than that.
+The registers at the ports of ``clk`` arrive within 25.8 ps of the mean at the
+slow corner, against the sign-off limit of 34.5 ps (run r107). The worst setup
+path from an input runs from ``s_mreq_ready`` into the request address
+registers of the memory port and has 9.6 ps of slack at SS (run r107), so
+``s_mreq_ready`` fails inside the block if it exceeds its budget by more than
+that.
 
 The chip's tree balances the clock at the neighbouring flops against the mean
 register arrival of each copy, given below with the range over all clock
 pins of registers, clock gates and macros. Derates are included. The latest
-``clk`` sinks are flops behind register clock gates, ``u_tweak.plain_read``
-at SS and ``u_cache.u_fill.slot_way[0]`` at FF.
+``clk`` sinks are a lookup address flop, ``u_cache.u_lookup.s1_addr[31]``, at
+SS and the clock pin of an address-tag macro at FF.
 
 =================  ======  =====================  ===================  ========================
 Clock, mode        Corner  Earliest sink (ps)     Latest sink (ps)     Mean register arrival
                                                                        (ps)
 =================  ======  =====================  ===================  ========================
-``clk``, func      SS      264.8                  371.7                316.5
-``clk``, func      TT      not measured           not measured         239.2
-``clk``, func      FF      160.3                  230.0                195.7
-``reg_clk``, func  SS      107.8                  133.5                120.6
-``reg_clk``, func  TT      not measured           not measured         89.0
-``reg_clk``, func  FF      62.2                   79.4                 71.2
-``clk``, shift     SS      264.8                  371.7                316.5
-``clk``, shift     TT      not measured           not measured         239.2
-``clk``, shift     FF      160.3                  230.0                195.7
+``clk``, func      SS      239.1                  348.0                277.2
+``clk``, func      TT      not measured           not measured         212.0
+``clk``, func      FF      149.1                  212.6                175.9
+``reg_clk``, func  SS      77.6                   103.5                88.6
+``reg_clk``, func  TT      not measured           not measured         65.5
+``reg_clk``, func  FF      46.6                   58.9                 52.8
+``clk``, shift     SS      239.1                  348.0                277.2
+``clk``, shift     TT      not measured           not measured         212.0
+``clk``, shift     FF      149.1                  212.6                175.8
 =================  ======  =====================  ===================  ========================
 
 The earliest and latest sinks are those that ``make final-figures`` reports on
-the r51 layout, and the mean register arrivals are the sign-off command's
-figures of run r52. The typical corner's extremes were not measured. At SS the
-mean arrival of ``clk`` is 59.3 ps later than in release 1.1 (257.2 ps, run
-r36), because a gate and one of the builder's buffers stand above each gated
-leaf, and that of ``reg_clk`` is 29.8 ps later (90.8 ps). A chip tree balanced
-to release 1.1 must therefore be balanced again. The timing models carry the
+the r106 layout, and the mean register arrivals are the sign-off command's
+figures of run r107. The typical corner's extremes were not measured. At SS the
+mean arrival of ``clk`` is 39.3 ps earlier than in release 1.2 (316.5 ps, run
+r52), and that of ``reg_clk`` 32.0 ps earlier (120.6 ps), so a chip tree
+balanced to release 1.2 must be balanced again. The timing models carry the
 same trees as clock-tree-path arcs on ``clk`` and ``reg_clk``. The insertion
 delay and skew of each tree are bounded in the Tulear-TCE specification,
-section Clock budgets, and release 1.2 exceeds both bounds of ``clk`` at the
-slow and the fast corner.
+section Clock budgets. Release 1.6 meets both insertion bounds of ``clk`` and
+exceeds its skew bound at the slow and the fast corner.
 
 Clock gating
 ~~~~~~~~~~~~
 
-Release 1.2 gates the clocks inside the block. The r51 layout holds 307
-clock gates (45 in release 1.1), and 13,203 of its 13,853 registers (95.3%)
-stand behind one. Each of the 20 SRAM clock pins stands behind a gate in its
+The clocks are gated inside the block. The r106 layout holds 308 clock
+gates, and 13,267 of its 13,934 registers (95.2%) stand behind one. Each of the 20 SRAM clock pins stands behind a gate in its
 wrapper, with a ``BUFx12f_ASAP7_75t_L`` of its own between the gate and the
 pin. The macro clocks therefore carry the delay of a gate as well as that of
 the tree. The layout hangs each SRAM gate on the tree net that brings its
@@ -404,8 +402,8 @@ only. The cells' own layers, M1, every layer from V4 up, the supply grid, the
 clock trunk, the pins and every placement stay as built. Revision 2 (releases
 1.3 and 1.4) was made this way on the release 1.2 layout, and its stage is the
 pattern for later changes. Its make files now lie in ``eco/make`` and run at
-commit 59977eb; release 1.5 builds revision 2 from the RTL on a layout of its
-own, whose spare cells are placed as before:
+commit 59977eb; releases 1.5 and 1.6 build revision 2 from the RTL on a
+layout of their own, whose spare cells are placed as before:
 
 1. ``make eco-base`` rebuilds the release 1.2 database and stops unless its
    SHA-256 digest equals the one in ``eco/base.sha256``.
@@ -568,9 +566,9 @@ of the platform's ``setRC.tcl``, as the sign-off command does, so the SPEF
 files hold the parasitics that sign-off times. The router's own extraction
 read 9.5% more wire capacitance, which put the slow model's minimum period of
 ``clk`` at 689.9 ps in release 1.2 and 709.4 ps in release 1.4, against 687.7
-and 685.6 ps from the sign-off parasitics. The release 1.5 models (layout
-r97) give ``clk`` 684.5 ps at SS, 556.9 ps at TT and 506.0 ps at FF, and
-``reg_clk`` 524.8 ps at SS.
+and 685.6 ps from the sign-off parasitics. The release 1.6 models (layout
+r106) give ``clk`` 682.9 ps at SS, 562.5 ps at TT and 511.6 ps at FF, and
+``reg_clk`` 521.9 ps at SS.
 
 The SRAM views are typical-only (0.70 V, 25 °C). The figures below rest on
 them and are estimates.
@@ -654,8 +652,8 @@ and 1%, and each model's minimum period of a clock to that clock's period in
 the constraints of its mode. The model's table is read at the sample load plus
 the pin capacitance that the model gives the output, because that capacitance
 holds the block's own wire to the port and a timer adds it to the load. Read
-so, the release 1.5 models lie within 0.4 ps of flat timing at every corner
-and in both modes (layout r97), where flat timing starts at the registers,
+so, the release 1.6 models lie within 0.5 ps of flat timing at every corner
+and in both modes (layout r106), where flat timing starts at the registers,
 since in shift mode the reset's pass-through arc is a path of its own. The
 models of each release are written and checked by its release run, and their
 figures and digests are those of that run, given in the Tulear-TCE overview,

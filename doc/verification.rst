@@ -180,13 +180,21 @@ holding buffer has an entry for every ID, so neither binds.
 Mutants and coverage
 --------------------
 
-The mutation check of the sign-off command catches 29 of 30 mutants over all
-modules and 18 of 20 in control logic in release 1.5 (run r98), with the
-survivors of release 1.4: the realm-judgement flag below, the flush-state
-term of the base switch and ``flush_req`` inverted in the flush start
-(release 1.2: 28 of 30 and 16 of 20, runs r52 and r56). The testbench is
-locked, so no survivor gets a better test in it, and the survivors of each
-release stay listed:
+The mutation check of the sign-off command catches 28 of 30 mutants over all
+modules and 18 of 20 in control logic in release 1.6 (run r107). The
+survivors are the realm-judgement flag below, the flush-state term of the
+base switch, ``flush_req`` inverted in the flush start, and the set-mask
+update of the retry list inverted (release 1.5: 29 of 30 and 18 of 20, run
+r98; release 1.2: 28 of 30 and 16 of 20, runs r52 and r56). The testbench
+is locked, so no survivor gets a better test in it, and the survivors of
+each release stay listed:
+
+* the retry list's set-mask update inverted, which marks every set but the
+  appended one on each lookup. No locked run has a burst replay that hits
+  while the list holds an older request of its line, but the cache unit
+  bench (``make unit``) fails it with 25 errors in 2 of its 18 cases: write
+  verdicts against stale tags, a tag line fetched twice and the assertion
+  that at most one way hits,
 
 * the flag that keeps a request's realm judgement for its replay stuck at 0,
   which only enabled requests read, since a request in a disabled realm never
@@ -206,8 +214,8 @@ Arrays that several clock gates write are packed, because the mutation
 prover cannot model a memory with several write clocks; written unpacked, the
 tweak unit's write queue left every survivor untried.
 
-The coverage check of the sign-off command reaches 100% of the RTL's 1,036
-lines and 466 branches on the twelve testbench runs (run r98; release 1.2:
+The coverage check of the sign-off command reaches 100% of the RTL's 1,042
+lines and 466 branches on the twelve testbench runs (run r107; release 1.2:
 1,002 and 454, run r52). The RTL switches no coverage off, so there is no
 exclusion to give a reason for. The command itself leaves out 58 points in
 constant functions and in code that parameters switch off. Coverage is part of the front-end sign-off in CI from
