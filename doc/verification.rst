@@ -120,7 +120,7 @@ Run                  Contents
 ===================  ======================================================================
 
 The order test fails 744 of its 8,640 cases on the RTL before the retry-list
-rule for hits (commit 48be9bc), all with the last four requests accepted back
+rule for burst replays (commit 48be9bc), all with the last four requests accepted back
 to back ahead of the retry burst, and passes all of them after it.
 
 The rate test answers each data read against its acceptance on ``n_req``, so

@@ -223,6 +223,22 @@ r102   ce63f29     signoff run --release: PASS,    sign-off      +2.4     0.0   
                    29 passed, lock compared
 r103   56e05bf     DRC draws seeds 2 to 6, all     drc                                                0     84,628   12,131
                    clean: 214 of 370 windows
+r104   8110c0f     release 1.6 RTL: only burst     final         +3.7     0.0      +9.4               0     83,646   12,041
+                   replays wait on the retry
+                   list's sets
+r105   ad95692     make signoff-record on r104:    sign-off      +8.1     0.0      +8.5               0     83,646   12,041
+                   FAIL, port registers 39.0 ps
+                   after the mean at SS
+r106   ccac283     late port drivers lifted one    final         +6.5     0.0      +8.9     115       0     83,547   12,035
+                   level up the tree
+r107   ccac283     make signoff-record on r106:    sign-off      +7.2     0.0      +8.3     115       0     83,547   12,035
+                   SIGNOFF PASS, 28 passed
+r108   df8f46f     CI script on a fresh clone:     CI                                       115       0     83,547   12,035
+                   32 of 32, top-rate open
+r109   1344e4e     DRC draws seeds 2 to 6, all     drc                                                0     83,547   12,035
+                   clean: 214 of 370 windows
+r110   1344e4e     signoff run --release: PASS,    sign-off      +7.2     0.0      +8.3     115       0     83,547   12,035
+                   29 passed, lock compared
 =====  ==========  ==============================  ============  =======  =======  =======  ========  ====  =======  ========
 
 Runs r05 and r06 are timed with propagated clocks after the tree and repair,
@@ -283,3 +299,7 @@ still uncommitted where the run came first; r91's sign-off reading was
 -13.7 ps. Runs r97 and r98 are the sign-off command's figures, and the
 overflow is that of global routing after its repairs.
 
+Release 1.6 has its layout runs, whole runs and CI trials in
+``r104_r107_release16``. Runs r104 and r106 are the flow's own final report,
+built from the inputs of the commit named, and r105 and r107 the sign-off command's
+figures. The global-route overflow of r104 was not kept.
