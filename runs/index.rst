@@ -239,6 +239,8 @@ r109   1344e4e     DRC draws seeds 2 to 6, all     drc                          
                    clean: 214 of 370 windows
 r110   1344e4e     signoff run --release: PASS,    sign-off      +7.2     0.0      +8.3     115       0     83,547   12,035
                    29 passed, lock compared
+r111   9caef91     CI script on a fresh clone:     CI                                       115       0     83,547   12,035
+                   32 of 32, top-rate open
 =====  ==========  ==============================  ============  =======  =======  =======  ========  ====  =======  ========
 
 Runs r05 and r06 are timed with propagated clocks after the tree and repair,

@@ -166,7 +166,9 @@ CI, DRC draws and the release run
 The CI script ran on a fresh clone of commit df8f46f with an empty HOME (run
 r108) and passed its 32 steps in 19 minutes, ``top-rate`` open as listed. It
 rebuilt r106 byte for byte: the final DEF (80d2a1f6...), the database
-(793577eb...) and every view equal those of the main build.
+(793577eb...) and every view equal those of the main build. On commit
+9caef91, whose later changes are documents only, it passed its 32 steps again
+in 18 minutes with the same database (run r111).
 
 Five more DRC draws of r106 (seeds 2 to 6, run r109) were each clean. With
 the record run's draw they cover 214 of the 370 die windows; the seeds added
